@@ -1,0 +1,580 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Projector cluster specification
+.. ----------------------------------------------------------------------
+
+==========================================================
+Tube-of-Response Projector Cluster ``torp_cluster``
+==========================================================
+
+1 Design
+========
+
+The cluster projects PET list-mode events through a 32 x 32 x 8 voxel
+slab held on chip. Each event is a line of response with a
+time-of-flight (TOF) bin. In forward projection the cluster returns, for
+each event, the line integral of the image along the tube of response.
+In back-projection it adds each event's weighted ratio into a slab of
+32-bit accumulators. Eight identical tiles (``torp_tile``) do the
+geometry and arithmetic. A central spine holds the sixteen SRAMs, the
+bank-to-tile crossbar, the coalescing scatter-add buffers, the event
+dispatcher, the register block, memory BIST and the IEEE 1687 network.
+
+The design is built at two levels.
+
+=========  ================  =========  ====================================
+level      module            instances  hardened
+=========  ================  =========  ====================================
+top        ``torp_cluster``  1          die of its own
+tile       ``torp_tile``     8          partition, north row R0, south MX
+=========  ================  =========  ====================================
+
+The sizing parameter ``LANES`` (package ``torp_pkg``) sets the weight
+lanes per tile. It is 4, one lane per voxel slot of the four-voxel word
+that a tile receives per cycle.
+
+2 Clocks, modes and resets
+==========================
+
+Three unrelated clocks are defined.
+
+============  ==========  ==========  ======================================
+clock         functional  scan shift  domain
+============  ==========  ==========  ======================================
+``clk_core``  0.937 ns    10 ns       tiles, crossbar, banks, dispatcher, BIST
+``clk_cfg``   4 ns        10 ns       register port side of the register block
+``tck``       20 ns       20 ns       IEEE 1687 network
+============  ==========  ==========  ======================================
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``,
+``scan_en`` and ``test_mode`` are 1.
+
+Each domain has an asynchronous active-low reset port (``rst_core_n``,
+``rst_cfg_n``, ``ijtag_reset_n``). The first two pass a two-flop
+synchronizer and a registered reset tree. Every functional flop of the
+core and configuration domains has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. The 1687 network is not scanned and
+uses asynchronously reset flops.
+
+2.1 Core reset alone
+--------------------
+
+While the core reset tree is asserted every tile root clock gate is held
+open, and it stays open for ``TILE_RESET_HOLD`` (8) cycles after the
+reset ends, so that the tiles' synchronous resets see clock edges. All
+core state returns to its reset value: the mode becomes idle, the tile
+enable mask becomes 0xFF, R, bin width and TOF scale take their reset
+values, the counters and overflow flags clear, and descriptors, results
+and contributions in flight are discarded. The tile tables K and G are
+not reset and keep their contents. The image SRAMs keep their contents.
+
+After the reset ends the bank units write zero into all 256 rows of the
+eight accumulator SRAMs in parallel (256 cycles). ``evt_ready``,
+``img_in_ready`` and ``img_out_valid`` stay low until this clear is done
+and every tile is out of reset. A register access that targets the core
+domain is not acknowledged until the core is out of reset.
+
+2.2 Configuration reset alone
+-----------------------------
+
+The register port logic returns to idle and ``cfg_ack`` is low. An
+access in progress is abandoned: a write that has already crossed to the
+core domain completes there, and its acknowledge is dropped. The core
+domain continues without interruption.
+
+2.3 Test reset alone
+--------------------
+
+All segment-insertion bits close and every 1687 data register bit
+returns to 0 (tile disable off, clock force off, BIST start low). A BIST
+run in progress continues to its end.
+
+3 Ports
+=======
+
+3.1 Top ports
+-------------
+
+The top ports are grouped by interface. Each handshake port transfers
+on a rising ``clk_core`` edge at which both valid and ready are 1 (the
+usual valid/ready rule). Every port is registered inside the cluster.
+
+=====================  =============  =====  ===========================
+port                   direction      width  interface
+=====================  =============  =====  ===========================
+``evt_valid``          in             1      event input, west
+``evt_ready``          out            1      event input
+``evt_data``           in             128    event input
+``fwd_valid``          out            1      forward results, east
+``fwd_ready``          in             1      forward results
+``fwd_data``           out            64     forward results
+``img_in_valid``       in             1      image load, south
+``img_in_ready``       out            1      image load
+``img_in_data``        in             256    image load
+``img_out_valid``      out            1      accumulator unload, south
+``img_out_ready``      in             1      accumulator unload
+``img_out_data``       out            256    accumulator unload
+``cfg_req``            in             1      register port, west, clk_cfg
+``cfg_we``             in             1      register port
+``cfg_addr``           in             16     register port
+``cfg_wdata``          in             32     register port
+``cfg_ack``            out            1      register port
+``cfg_rdata``          out            32     register port
+``ijtag_sel``          in             1      1687 access, west, tck
+``ijtag_ce``           in             1      capture enable
+``ijtag_se``           in             1      shift enable
+``ijtag_ue``           in             1      update enable
+``ijtag_si``           in             1      scan data in
+``ijtag_so``           out            1      scan data out
+``scan_en``            in             1      scan, west
+``test_mode``          in             1      scan
+``scan_in``            in             SCAN_CHAINS  scan
+``scan_out``           out            SCAN_CHAINS  scan
+``clk_core``           in             1      north edge, centre channel
+``clk_cfg``, ``tck``   in             1      west
+``rst_core_n``         in             1      west, asynchronous
+``rst_cfg_n``          in             1      west, asynchronous
+``ijtag_reset_n``      in             1      west, asynchronous
+=====================  =============  =====  ===========================
+
+``evt_ready`` is low while the core is in reset or clearing, outside the
+forward and back modes, while a drain is pending (section 7), while no
+tile is enabled, and while the event input register is full.
+
+3.2 Event descriptor
+--------------------
+
+The descriptor carries two points on the line, relative to the slab
+centre, so that a line that passes just outside the slab can still be
+sent. The host clips the line to the slab widened by the window
+half-width R on every side.
+
+==========  =======  ============================================
+bits        field    format
+==========  =======  ============================================
+127:96      ID       event ID, returned with the forward result
+95:80       ratio    unsigned, 4 integer and 12 fraction bits
+79:72       bin      TOF bin, signed two's complement
+71:60       x0       signed, 1/64 voxel
+59:48       y0       signed, 1/64 voxel
+47:36       z0       signed, 1/64 voxel
+35:24       x1       signed, 1/64 voxel
+23:12       y1       signed, 1/64 voxel
+11:0        z1       signed, 1/64 voxel
+==========  =======  ============================================
+
+A coordinate is signed 12-bit (6 integer bits, 6 fraction bits), so it
+spans -32 to +32 voxels less one step. The slab occupies x and y in
+[-16, 16) and z in [-4, 4) voxels. Voxel (ix, iy, iz), with ix and iy in
+0..31 and iz in 0..7, has its centre at ((ix - 16) + 0.5, (iy - 16) +
+0.5, (iz - 4) + 0.5) voxels. The ratio is used in back-projection only.
+
+3.3 Forward result
+------------------
+
+A forward result carries the event ID in bits 63:32 and the line
+integral in bits 31:0. Results leave in completion order. A line of zero
+length, or one whose window holds no voxel, returns an integral of 0.
+
+4 Projection arithmetic
+=======================
+
+This section defines the result exactly. The reference model and the
+RTL must agree bit for bit. All quantities are integers. ``floor`` of a
+negative quotient rounds toward minus infinity, and ``|a|`` is the
+magnitude.
+
+4.1 Event setup
+---------------
+
+Let P0 = (x0, y0, z0) and P1 = (x1, y1, z1) in 1/64 voxel, and D = P1 -
+P0. The major axis m is the axis with the largest ``|D|``, with ties
+resolved in the order x, y, z. The minor axes (u, v) are (y, z) for m =
+x, (x, z) for m = y and (x, y) for m = z. If ``|D_m|`` is 0 the tube is
+empty.
+
+The slopes are
+
+  S_u = sgn(D_u) * floor(``|D_u|`` * 2^12 / ``|D_m|``)
+
+and the same for v, so ``|S_u|`` is at most 2^12. The length of the line
+per unit step along m, in units of 2^-12, is
+
+  L = floor(sqrt(2^24 + S_u^2 + S_v^2)),
+
+which lies between 4096 and 7094.
+
+4.2 Planes and the lateral window
+---------------------------------
+
+Planes are indexed by the voxel index i along m (0..31 for x and y,
+0..7 for z). H_m is 16 for x and y and 4 for z. The plane centre is
+C6_i = (i - H_m) * 64 + 32 in 1/64 voxel. Plane i is walked only if
+min(P0_m, P1_m) <= C6_i <= max(P0_m, P1_m).
+
+The line crosses plane i at the minor coordinate
+
+  U_i = P0_u * 2^12 + S_u * (C6_i - P0_m)
+
+in units of 2^-18 voxel, and V_i likewise. Voxel j along u has its centre
+at C6_j = (j - H_u) * 64 + 32. Its lateral offset index is
+
+  iu = floor(``|C6_j * 2^12 - U_i|`` / 2^15),
+
+in eighths of a voxel, and iv likewise. The voxel is inside the lateral
+window if iu < R and iv < R, where R is the configured half-width in
+eighths of a voxel (1 to 31, reset value 24, three voxels).
+
+4.3 TOF window
+--------------
+
+The TOF bin is a signed distance along the line, measured from the
+midpoint of P0 and P1, positive toward P1, in units of the configured
+bin width BW (unsigned, 4 integer and 8 fraction bits, voxels per bin).
+The TOF table has 32 entries, and the configured scale TS (unsigned, 4
+integer and 8 fraction bits) gives table steps per voxel of distance
+along the line. Both have reset value 0x100 (1.0).
+
+  LT = floor(L * TS / 2^8)                        (table steps per plane, 2^-12)
+
+  B  = sgn(bin) * floor(``|bin|`` * BW * TS / 2^4)  (table steps, 2^-12)
+
+  T_i = sgn(D_m) * ((C6_i * 2^6) - (P0_m + P1_m) * 2^5) * LT - B * 2^12
+
+  g_i = floor(``|T_i|`` / 2^24)
+
+T_i is in units of 2^-24 table steps. Plane i is inside the TOF window if
+g_i < 32. The window is three TOF sigmas about the bin centre when the
+host loads the table G and the scale TS accordingly.
+
+4.4 Weight
+----------
+
+The kernel table K and the TOF table G hold 32 unsigned 16-bit entries
+each (fraction only, 2^-16). A voxel inside both windows of a walked
+plane has the weight
+
+  w = (((K[iu] * K[iv]) >> 16) * G[g]) >> 16,
+
+an unsigned 16-bit value. Every other voxel has no weight and is not
+counted.
+
+4.5 Forward projection
+----------------------
+
+With V the 16-bit unsigned image value of a voxel, the line integral is
+
+  integral = min(floor(sum(w * V) / 2^8), 2^32 - 1)
+
+over all weighted voxels of the tube. The tile's accumulator is 48 bits
+wide, which cannot overflow over a whole slab, and the result saturates
+at 2^32 - 1.
+
+4.6 Back-projection
+-------------------
+
+Each weighted voxel receives the contribution
+
+  c = (w * ratio) >> 12,
+
+which is below 2^20. A bank adds contributions into its 32-bit sums with
+saturation at 2^32 - 1, so at least 4096 maximum contributions fit
+before saturation. Because every contribution is non-negative, the
+saturated result does not depend on the order of the additions. A bank
+whose addition saturates sets its sticky overflow flag (register
+``OVERFLOW``).
+
+5 Bank mapping and memories
+===========================
+
+A word holds the four voxels x = 4w to 4w+3 of one (y, z) row, voxel
+4w+j in slot j. With w in 0..7 the word is stored in bank
+(w + y + z) mod 8 at row {z[2:0], y[4:0]}. Consecutive words along any
+axis fall in consecutive banks.
+
+Bank i holds an image SRAM ``fakeram_256x64`` (slot j in bits 16j+15:16j)
+and an accumulator SRAM ``fakeram_256x128`` (slot j in bits 32j+31:32j).
+Each stands behind a wrapper (``torp_sram_256x64``,
+``torp_sram_256x128``) that adds the BIST and image port multiplexers.
+The project's own simulation models of the two macros overwrite the
+stored word on a write and drive X on the read data with ``ce_in`` low.
+
+6 Tile
+======
+
+6.1 Units
+---------
+
+* Event setup finds the major axis, computes S_u and S_v with a serial
+  divider and L with a serial square root, and the TOF terms. Setup of
+  the next tube overlaps the walk of the current one, so a tile holds up
+  to two tubes.
+* The window walker steps along m through the walked planes inside the
+  TOF window, and in each plane visits the words that hold a voxel
+  inside the lateral window. When x is the major axis it steps one word
+  column (four planes) per visit and forms each slot's offsets and mask
+  at its own plane, so every voxel is weighed once. It emits at most one
+  word a cycle, with a four-bit mask and each slot's iu, iv and g. Words
+  with an empty mask are not emitted.
+* Weight lanes (``LANES`` = 4) form w for each slot from K and G ahead of
+  the bank queues. In back-projection they also form c.
+* Eight bank queues hold the words waiting for their bank's slot.
+* The forward path multiplies each returned voxel by its weight, sums
+  the four products in a reduction tree and accumulates the tube in a
+  48-bit register.
+* The back-projection path sends the four contributions of a word as one
+  contribution in the tile's granted slot.
+* Configuration registers and tables are written through the table port.
+
+6.2 Tile ports
+--------------
+
+All tile ports are registered inside the tile and stand on its
+spine-facing edge.
+
+====================  =========  =====  ===================================
+port                  direction  width  use
+====================  =========  =====  ===================================
+``clk_core``          in         1      clock, gated at the top
+``rst_core_n``        in         1      synchronous reset, active low
+``evt_valid``         in         1      descriptor transfer
+``evt_ready``         out        1      descriptor register free
+``evt_data``          in         128    descriptor
+``bank_valid``        out        1      request or contribution
+``bank_row``          out        8      row {z, y}
+``bank_data``         out        128    four contributions (back mode)
+``bank_slot``         in         3      bank owned for the next request
+``bank_grant``        in         1      contribution allowed in that slot
+``bank_rd_data``      in         64     image word returned
+``fwd_valid``         out        1      result transfer
+``fwd_ready``         in         1      top result register free
+``fwd_data``          out        64     ID and integral
+``tbl_we``            in         1      table write
+``tbl_addr``          in         8      table address
+``tbl_wdata``         in         16     table data
+``busy``              out        1      tile holds work
+``scan_en``           in         1      scan shift
+``scan_in``           in         4      scan chain inputs
+``scan_out``          out        4      scan chain outputs
+====================  =========  =====  ===================================
+
+6.3 Tile handshakes
+-------------------
+
+Because valid and ready are registered on both sides, a tile interface
+transfers with a one-cycle valid pulse. The sender may raise valid only
+when the ready it last sampled is 1 and it has not sent in the two
+cycles before, since ready takes two cycles to reflect a transfer. The
+receiver must take every valid pulse, and it drives ready high only when
+it has space for one more transfer. This rule holds for ``evt_*`` (top
+to tile) and ``fwd_*`` (tile to top).
+
+``busy`` rises no later than the second cycle after the tile takes a
+descriptor and stays high while the tile holds a tube, a queued word, a
+request in flight or an unsent result. It falls only after the tile's
+last result transfer or last contribution. ``evt_ready`` is high when the
+tile can take one more descriptor, which it can while walking a tube.
+
+6.4 Bank slots
+--------------
+
+The top drives ``bank_slot`` and ``bank_grant`` as registered outputs.
+The values that the tile's input register holds in a cycle name the bank
+(and grant) for the request that the tile loads into its request
+register at the end of that cycle. ``bank_slot`` advances by one, modulo
+8, every cycle. In forward mode a request needs no grant. In
+back-projection mode the tile sends the head of the named bank's queue
+only when ``bank_grant`` is 1. A granted slot may go unused.
+
+A read request loaded into the tile's request register at edge E0 is
+returned in ``bank_rd_data``, which the tile's input register captures at
+edge E4. The returned word enters the lanes at E5.
+
+6.5 Table and configuration addresses
+-------------------------------------
+
+The table port writes the following. Other addresses are ignored. A
+write to a stopped tile is sampled because the top opens the tile's
+clock from the request and holds ``tbl_we``, ``tbl_addr`` and
+``tbl_wdata`` for three cycles. A repeated write of one value to one
+address is harmless.
+
+=============  ========  ====================================  ========
+address        field     meaning                               reset
+=============  ========  ====================================  ========
+0x00 to 0x1F   K[a]      lateral kernel, unsigned 2^-16        none
+0x20 to 0x3F   G[a-32]   TOF table, unsigned 2^-16             none
+0x80           MODE      bits 2:0, 2 forward, 3 back           0
+0x81           R         bits 4:0, eighths of a voxel          24
+0x82           BW        bits 11:0, 4.8 voxels per bin         0x100
+0x83           TS        bits 11:0, 4.8 table steps per voxel  0x100
+=============  ========  ====================================  ========
+
+7 Top units
+===========
+
+7.1 Event input and dispatcher
+------------------------------
+
+An accepted descriptor is held in the event input register and passed to
+the lowest-numbered tile that is enabled (mask bit set and not disabled
+through the 1687 network), shows ``evt_ready`` high and has no descriptor
+waiting. The descriptor then waits in the top's register at that tile's
+port, with no second copy, until it is sent.
+
+7.2 Tile root clock gates
+-------------------------
+
+One clock gate (``torp_clock_gate``) per tile sits at the tile's clock
+pin. Its enable flop resets to 1 and is set while the core reset is
+asserted and for ``TILE_RESET_HOLD`` cycles after, when a descriptor
+waits for the tile, during a table write to the tile and for three
+cycles after it, while the tile shows ``busy``, and while the tile's 1687
+clock-force bit is set. ``scan_en`` drives the gate's test enable. An
+event that reaches the dispatcher at edge E0 sets the enable flop at E1,
+and the tile captures the descriptor at the first gated edge E2, so a
+tile resumes in two cycles.
+
+7.3 Slots and crossbar
+----------------------
+
+In cycle c, tile t owns bank (t + c) mod 8 for requests and
+contributions. The crossbar is a request rotator toward the banks and a
+return rotator toward the tiles, so it needs no arbitration. A read
+takes five cycles from request to lane input: E0 tile request register,
+E1 top tile-port register, rotation and SRAM address setup, E2 SRAM
+read, E3 top return register at the tile edge, E4 tile input register,
+E5 lane input.
+
+7.4 Bank units and coalescing buffers
+-------------------------------------
+
+Each bank unit has a coalescing buffer of four entries ahead of its
+accumulator SRAM. An entry holds a row tag and four 32-bit sums. A
+contribution is looked up against all entries, and against the entry
+allocated in the previous cycle, in one cycle and merges on a hit. A
+miss allocates a free entry. An entry is retired by a read, add and write
+of the single-port SRAM over two SRAM cycles. A contribution that hits an
+entry under retirement merges before the add, or allocates a new entry
+whose read is ordered after the write. Merge and retire adders saturate
+at 2^32 - 1 and set the bank's sticky overflow flag.
+
+A bank grants a coming slot only when a free entry is reserved for every
+contribution that can be in flight, counting granted slots whose
+contributions have not yet arrived. Grants are fair: a tile refused at a
+bank in one rotation has priority for that bank's next free entry, so no
+tile waits more than two rotations for a grant while it has a
+contribution queued.
+
+7.5 Image port unit
+-------------------
+
+In load mode, image beat k (k = 0 to 511) carries the 16 voxels of linear
+word indexes 4k to 4k+3, where the word index is x/4 + 8y + 256z, word
+4k+n in bits 64n+63:64n. The four words fall in four distinct banks. In
+unload mode, beat k (k = 0 to 1023) carries the sums of words 2k and
+2k+1 (bits 127:0 and 255:128), which are written back as zero, so the
+slab is cleared as it leaves. The beat counter restarts when the mode is
+written and wraps at the end of the slab.
+
+7.6 Forward result arbiter
+--------------------------
+
+A round-robin arbiter over the eight tiles' result registers feeds the
+east output register.
+
+7.7 Drain rule
+--------------
+
+A write of ``MODE``, ``TILE_ENABLE``, ``R_CODE``, ``TOF_BIN_WIDTH``,
+``TOF_SCALE`` or a tile table, and a BIST start, are carried out only
+once the cluster is drained: the event input register and every tile
+port register empty, no tile busy, no contribution in flight, every
+coalescing entry retired and the image port idle. From the request on,
+``evt_ready`` and ``img_in_ready`` are low. Grants continue while any
+tile is busy or any contribution is in flight, so a tile with queued
+contributions can finish. Entries are retired at once whenever no tile
+is busy. The register access is acknowledged after the change has been
+applied. Configuration values are then written to all eight tiles
+through the table port. ``STATUS`` bit 0 shows the drained state.
+``evt_ready`` is low while no tile is enabled.
+
+7.8 Register block
+------------------
+
+The register port uses a four-phase handshake on ``clk_cfg``. The host
+raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held;
+the block raises ``cfg_ack`` with ``cfg_rdata`` valid when the access is
+done; the host drops ``cfg_req``; the block drops ``cfg_ack``. Accesses
+to core-domain registers cross by a four-phase request and acknowledge
+with held data, each side gated by the other side's synchronized reset
+state. Addresses are byte addresses of 32-bit registers. An unmapped
+address reads 0 and ignores writes, and is acknowledged.
+
+The registers are listed below. Reset values apply after a core reset.
+
+==============  ======  ====  ============================================  ============
+address         name    type  bits                                          reset
+==============  ======  ====  ============================================  ============
+0x0000          ID      RO    31:0 0x544F5250                               constant
+0x0004          MODE    RW    2:0 0 idle, 1 load, 2 forward, 3 back,        0
+                              4 unload, drained before applied
+0x0008          STATUS  RO    0 drained, 1 accumulator clear running,       n/a
+                              2 BIST running, 3 drain pending
+0x000C          TILE_ENABLE RW 7:0 one bit per tile                         0xFF
+0x0010          R_CODE  RW    4:0 window half-width, eighths of a voxel     24
+0x0014          TOF_BIN_WIDTH RW 11:0 voxels per bin, 4.8                   0x100
+0x0018          TOF_SCALE RW  11:0 table steps per voxel, 4.8               0x100
+0x0020          EVENT_COUNT RO 31:0 events accepted, wraps                  0
+0x0024          RESULT_COUNT RO 31:0 forward results sent, wraps            0
+0x0028          BUSY_CYCLES RO 31:0 cycles with a tile busy, wraps          0
+0x002C          TILE_STATUS RO 7:0 busy, 15:8 clock enable,                 n/a
+                              23:16 disabled through 1687
+0x0030          OVERFLOW RW1C 7:0 sticky overflow per bank                  0
+0x0034          BIST_STATUS RO 0 done, 1 pass, 31:16 fail per macro         0
+                              (16+i image bank i, 24+i accumulator bank i)
+0x1000+t*0x100  TABLE   WO    write tile t's table port address 7:0        n/a
+0x1800          TABLE_ALL WO  write every tile's table port address 7:0    n/a
+==============  ======  ====  ============================================  ============
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Full scan covers every ``clk_core`` and ``clk_cfg`` flop in chains of one
+clock domain each. A tile has four chains. The top brings out the tiles'
+32 chains and its own on ``scan_in`` and ``scan_out``
+(``SCAN_CHAINS`` in ``torp_pkg``). The 1687 network is not scanned.
+Clock gates take ``scan_en`` on their test enable. ``test_mode`` holds
+the tile root gates open and the reset synchronizer outputs released, so
+that shift and capture are controlled from the ports.
+
+8.2 IEEE 1687 network
+---------------------
+
+Nine segment-insertion bits (SIB) form the chain from ``ijtag_si`` to
+``ijtag_so``: the BIST SIB first, then the SIBs of tiles 0 to 7. A SIB
+follows "3D Test: What we think we know about 3D Test Today", section
+"The Segment-Insertion-Bit (SIB)": its shift bit takes the scan input,
+and when its update bit is 1 its segment is inserted between the shift
+bit and the SIB's scan output. Update bits reset to 0, so the chain is
+nine bits long after reset.
+
+The BIST segment is an 18-bit data register: bit 0 start (update), bit 1
+done (capture), bits 17:2 fail flags (capture, macro order as in
+``BIST_STATUS``). Bit 0 is nearest the SIB. A tile segment is three bits:
+bit 0 disable (update), bit 1 clock force (update), bit 2 busy (capture).
+Control bits cross to the core domain through synchronizers. Done and
+busy return to ``tck`` through synchronizers, and the fail flags are
+captured only when the synchronized done is 1.
+
+8.3 Memory BIST
+---------------
+
+One March C- controller in the core domain runs all sixteen macros in
+parallel: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read
+0 and write 1 down, read 1 and write 0 down, read 0. "1" is all ones of
+the word. A rising start bit requests a run, which is carried out under
+the drain rule. A fail flag is set for each macro that reads a wrong
+word. The SRAMs hold zero after a run. The mode is unchanged.
