@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# tools.mk    Tool commands and the steps that name them
+# ----------------------------------------------------------------------
+
+SYNTH          := gatesyn
+PNR            := laypnr -exit
+SIM            := poppy
+EQUIV          := eqcheck
+
+SYNTH_EFFORT   ?= medium
+
+# ----------------------------------------------------------------------
+# Synthesis of one level: synth_rules,DESIGN
+# ----------------------------------------------------------------------
+
+synth_env = THREADS=$(THREADS) SYNTH_TOP=$($(1).TOP) SYNTH_FILES="$($(1).FILES)" \
+            SYNTH_SDC=$($(1).SDC) SYNTH_OUT=$(2) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+            SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$($(1).MACRO_SLOW_LIBS)" \
+            SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $($(1).MACRO_LEFS)" \
+            SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$($(1).BLACKBOX)" \
+            SYNTH_KEEP_MIN_SIZE=$($(1).KEEP_MIN_SIZE)
+
+define synth_rules
+$(FLOW_BUILD)/$(1)/synth.hash: FORCE
+	$$(call write_stamp,tools/synth.tcl $($(1).FILES) $($(1).SDC) $($(1).MACRO_SLOW_LIBS),$($(1).TOP) $(SYNTH_EFFORT) $($(1).BLACKBOX) $(DONT_USE) $($(1).KEEP_MIN_SIZE))
+
+$(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.hash
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@echo "== $(1) synth"
+	@$(call synth_env,$(1),$(FLOW_BUILD)/$(1)/synth) $(SYNTH) tools/synth.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/synth.log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1)/logs/synth.log; exit 1; }
+	@cp $(FLOW_BUILD)/$(1)/synth/netlist.v $$@
+
+flow-$(1)-synth: $(FLOW_BUILD)/$(1)/synth.v
+endef
+
+# ----------------------------------------------------------------------
+# Cell counts of the tile at three, four and five lanes
+# ----------------------------------------------------------------------
+
+# The package is copied with LANES changed, since a package parameter
+# cannot be overridden from the command line.
+TILE_LANES     := 3 4 5
+
+define lanes_rules
+$(FLOW_BUILD)/lanes_$(1)/synth/cells_by_module.rpt: $(torp_tile.FILES) $(torp_tile.SDC) tools/synth.tcl
+	@mkdir -p $(FLOW_BUILD)/lanes_$(1)/rtl
+	@sed -E 's/(LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$(1)/' rtl/torp_pkg.sv > $(FLOW_BUILD)/lanes_$(1)/rtl/torp_pkg.sv
+	@grep -q 'LANES *= *$(1)' $(FLOW_BUILD)/lanes_$(1)/rtl/torp_pkg.sv
+	@echo "== torp_tile synth at $(1) lanes"
+	@$(call synth_env,torp_tile,$(FLOW_BUILD)/lanes_$(1)/synth) \
+	  SYNTH_FILES="$(patsubst rtl/torp_pkg.sv,$(FLOW_BUILD)/lanes_$(1)/rtl/torp_pkg.sv,$(torp_tile.FILES))" \
+	  $(SYNTH) tools/synth.tcl > $(FLOW_BUILD)/lanes_$(1)/synth.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/lanes_$(1)/synth.log; exit 1; }
+endef
+
+$(foreach n,$(TILE_LANES),$(eval $(call lanes_rules,$(n))))
+
+.PHONY: synth-lanes
+synth-lanes: $(foreach n,$(TILE_LANES),$(FLOW_BUILD)/lanes_$(n)/synth/cells_by_module.rpt)
+	@for n in $(TILE_LANES); do echo "LANES=$$n"; grep -i -m3 'cells\|total' $(FLOW_BUILD)/lanes_$$n/synth/cells_by_module.rpt; done
+
+# ----------------------------------------------------------------------
+# Equivalence of a placed tile netlist with the RTL
+# ----------------------------------------------------------------------
+
+# The placed netlist carries scan, so scan_en is held low and the scan
+# outputs are left out of both sides.
+TILE_EQUIV     := $(FLOW_BUILD)/torp_tile/equiv
+
+.PHONY: equiv-tile
+equiv-tile: $(FLOW_BUILD)/torp_tile/detail_place.v
+	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
+	$(SYNTH) ref --top torp_tile --lib $(firstword $(filter %SEQ_LVT_SS%,$(SLOW_LIBS))) \
+	  --remove-port scan_out -o $(TILE_EQUIV)/in/ref.v $(torp_tile.FILES) > $(TILE_EQUIV)/ref.log 2>&1
+	python3 scripts/strip_ports.py scan_out $< $(TILE_EQUIV)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'torp_tile'" \
+	  "verilog_design2_top: 'torp_tile'" \
+	  "liberty_files: [$(foreach l,$(SLOW_LIBS),'$(l)',)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core']" \
+	  "constants: {scan_en: 0}" \
+	  "budget_wall_s: 1200" > $(TILE_EQUIV)/job.yaml
+	cd $(TILE_EQUIV) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; exit $$status
