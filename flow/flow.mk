@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# flow.mk    Layout stages of the tile and the cluster
+# ----------------------------------------------------------------------
+
+FLOW_BUILD    := $(BUILD)/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+
+# ----------------------------------------------------------------------
+# Platform views
+# ----------------------------------------------------------------------
+
+VT_FLAVOURS   := LVT RVT SLVT
+cell_libs      = $(foreach vt,$(VT_FLAVOURS), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS     := $(call cell_libs,SS)
+FAST_LIBS     := $(call cell_libs,FF)
+SRAM_NAMES    := fakeram_256x64 fakeram_256x128
+SRAM_LIBS     := $(foreach m,$(SRAM_NAMES),$(LIB_DIR)/$(m).lib)
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS     := $(foreach t,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef)
+SRAM_LEFS     := $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+RC_SCRIPT     := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_SCRIPT := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in by swap.
+# The platform's own list bars the weakest sizes.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+design_files   = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+include flow/torp_tile.mk
+include flow/torp_cluster.mk
+
+FLOW_DESIGNS  := torp_tile torp_cluster
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+# Each stage reads the one before it and writes STAGE.odb and STAGE.def.
+# A stage runs again only when the hash of what it reads changes: its
+# script, the loader, the constraints, the previous database and the
+# settings that it names below.
+PLACE_STAGES           := floorplan pins macros power_grid scan_swap \
+                          global_place scan_stitch detail_place
+
+floorplan.PREVIOUS     := synth
+pins.PREVIOUS          := floorplan
+macros.PREVIOUS        := pins
+power_grid.PREVIOUS    := macros
+scan_swap.PREVIOUS     := power_grid
+global_place.PREVIOUS  := scan_swap
+scan_stitch.PREVIOUS   := global_place
+detail_place.PREVIOUS  := scan_stitch
+
+floorplan.VARS         := UTILIZATION GROWTH ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT
+pins.VARS              := PIN_LAYER PIN_PITCH
+macros.VARS            := MACRO_HALO
+power_grid.VARS        := STRAP_PITCH TAP_DISTANCE
+scan_swap.VARS         := SCAN_EXCLUDE
+global_place.VARS      := PLACE_DENSITY PLACE_SEED
+scan_stitch.VARS       := SCAN_CHAINS SCAN_EXCLUDE
+detail_place.VARS      := MAX_FANOUT
+
+stage_script   = $(firstword $(wildcard flow/$($(1).LEVEL)_$(2).tcl) flow/$(2).tcl)
+stage_vars     = $(foreach v,$($(2).VARS),$(v)="$($(1).$(v))")
+previous_stage = $(FLOW_BUILD)/$(1)/$($(2).PREVIOUS)$(if $(filter synth,$($(2).PREVIOUS)),.v,.odb)
+
+# Content stamp: the file is rewritten only when its text changes
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Environment of a layout session
+flow_env       = DESIGN=$(1) LEVEL=$($(1).LEVEL) THREADS=$(THREADS) \
+                 PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+                 CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($(1).MACRO_LEFS)" \
+                 SLOW_LIBS="$(SLOW_LIBS) $($(1).MACRO_SLOW_LIBS)" \
+                 FAST_LIBS="$(FAST_LIBS) $($(1).MACRO_FAST_LIBS)" \
+                 RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT) \
+                 DONT_USE="$(DONT_USE)" SDC=$($(1).SDC) \
+                 RESULTS=$(FLOW_BUILD)/$(1) $(call stage_vars,$(1),$(2))
+
+define stage_rules
+$(FLOW_BUILD)/$(1)/$(2).hash: $(call previous_stage,$(1),$(2)) FORCE
+	$$(call write_stamp,$(call previous_stage,$(1),$(2)) $(call stage_script,$(1),$(2)) flow/load.tcl flow/save.tcl $($(1).SDC),$(call stage_vars,$(1),$(2)))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@echo "== $(1) $(2)"
+	@$(call flow_env,$(1),$(2)) STAGE=$(2) STAGE_IN=$(call previous_stage,$(1),$(2)) \
+	  $(PNR) $(call stage_script,$(1),$(2)) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -h '^stage ' $(FLOW_BUILD)/$(1)/logs/$(2).log || true
+
+flow-$(1)-$(2): $(FLOW_BUILD)/$(1)/$(2).odb
+endef
+
+$(foreach d,$(FLOW_DESIGNS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(d),$(s)))))
+
+# ----------------------------------------------------------------------
+# Checks and aggregates
+# ----------------------------------------------------------------------
+
+.PHONY: FORCE flow-torp_tile flow-torp_cluster ci-flow check-floorplan check-floorplan-bad
+
+FORCE:
+
+flow-torp_tile: flow-torp_tile-detail_place
+flow-torp_cluster: flow-torp_cluster-detail_place
+
+# Placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/torp_tile/detail_place.odb
+	@$(call flow_env,torp_tile,detail_place) CHECK_DB=$< CHECK_REPORT=$(FLOW_BUILD)/torp_tile/reports/check_floorplan.rpt \
+	  $(PNR) scripts/check_floorplan.tcl
+
+# The same check on a floorplan kept with its pins on the wrong edge and
+# a chain out of balance: it must fail
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	@$(call flow_env,torp_tile,detail_place) CHECK_DEF=tests/cases/floorplan_bad.def \
+	  CHECK_REPORT=$(FLOW_BUILD)/check_bad/check_floorplan.rpt \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad/check.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log; \
+	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a bad floorplan"; exit 1; fi; \
+	  echo "check_floorplan rejected the bad floorplan, as it must"
+
+$(foreach d,$(FLOW_DESIGNS),$(eval $(call synth_rules,$(d))))

@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------
+# load.tcl    Libraries, previous stage and constraints
+# ----------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS)
+set stage   $::env(STAGE)
+
+# Corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+
+# Previous stage
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+    read_verilog $::env(STAGE_IN)
+    link_design $::env(DESIGN)
+} else {
+    read_db $::env(STAGE_IN)
+}
+
+# Constraints and wire values
+read_sdc $::env(SDC)
+source $::env(RC_SCRIPT)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------
+# torp_cluster.mk    Layout settings of the cluster top
+# ----------------------------------------------------------------------
+
+torp_cluster.LEVEL           := cluster
+torp_cluster.TOP             := torp_cluster
+torp_cluster.FILES           ?= $(call design_files,torp_cluster)
+torp_cluster.SDC             := constraints/torp_cluster_func.sdc
+torp_cluster.SHIFT_SDC       := constraints/torp_cluster_shift.sdc
+torp_cluster.TILE_VIEWS      := $(FLOW_BUILD)/torp_tile/views
+torp_cluster.MACRO_LEFS      := $(SRAM_LEFS) $(torp_cluster.TILE_VIEWS)/torp_tile.lef
+torp_cluster.MACRO_SLOW_LIBS := $(SRAM_LIBS) $(torp_cluster.TILE_VIEWS)/torp_tile_slow.lib
+torp_cluster.MACRO_FAST_LIBS := $(SRAM_LIBS) $(torp_cluster.TILE_VIEWS)/torp_tile_fast.lib
+torp_cluster.BLACKBOX        := torp_tile
+torp_cluster.KEEP_MIN_SIZE   := 200
+
+# Floorplan
+torp_cluster.UTILIZATION     := 0.58
+torp_cluster.GROWTH          := 0.16
+torp_cluster.ASPECT          := 1.0
+torp_cluster.CORE_MARGIN     := 2.16
+torp_cluster.DIE_WIDTH       :=
+torp_cluster.DIE_HEIGHT      :=
+torp_cluster.CHANNEL         := 10
+
+# Pins
+torp_cluster.PIN_LAYER       := M5
+torp_cluster.PIN_PITCH       := 0.192
+
+# Macros
+torp_cluster.MACRO_HALO      := 2
+
+# Power grid
+torp_cluster.STRAP_PITCH     := 8.64
+torp_cluster.TAP_DISTANCE    := 25
+
+# Scan
+torp_cluster.SCAN_CHAINS     := clk_core 6 clk_cfg 1
+torp_cluster.SCAN_EXCLUDE    :=
+
+# Placement
+torp_cluster.PLACE_DENSITY   := 0.60
+torp_cluster.PLACE_SEED      := 1
+torp_cluster.MAX_FANOUT      := 24

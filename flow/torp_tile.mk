@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------
+# torp_tile.mk    Layout settings of the projector tile
+# ----------------------------------------------------------------------
+
+torp_tile.LEVEL           := tile
+torp_tile.TOP             := torp_tile
+torp_tile.FILES           ?= $(call design_files,torp_tile)
+torp_tile.SDC             := constraints/torp_tile_func.sdc
+torp_tile.SHIFT_SDC       := constraints/torp_tile_shift.sdc
+torp_tile.MACRO_LEFS      :=
+torp_tile.MACRO_SLOW_LIBS :=
+torp_tile.MACRO_FAST_LIBS :=
+torp_tile.BLACKBOX        :=
+torp_tile.KEEP_MIN_SIZE   := 200
+
+# Floorplan
+torp_tile.UTILIZATION     := 0.58
+torp_tile.GROWTH          := 0.16
+torp_tile.ASPECT          := 1.2
+torp_tile.CORE_MARGIN     := 1.08
+torp_tile.DIE_WIDTH       :=
+torp_tile.DIE_HEIGHT      :=
+
+# Pins
+torp_tile.PIN_LAYER       := M5
+torp_tile.PIN_PITCH       := 0.144
+
+# Power grid
+torp_tile.STRAP_PITCH     := 8.64
+torp_tile.TAP_DISTANCE    := 25
+
+# Scan
+torp_tile.SCAN_CHAINS     := clk_core 4
+torp_tile.SCAN_EXCLUDE    :=
+
+# Placement
+torp_tile.PLACE_DENSITY   := 0.62
+torp_tile.PLACE_SEED      := 1
+torp_tile.MAX_FANOUT      := 24
