@@ -1,0 +1,217 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review findings on the cluster plan
+.. ----------------------------------------------------------------------
+
+==========================================
+Design Review of ``torp_cluster``
+==========================================
+
+1 Design review
+===============
+
+The architecture plan of the projector cluster was reviewed before any
+design work, with only the requirements and the plan at hand. Concrete
+cases were worked through the plan step by step: area and pin counts
+against the floorplan, timing and IR budgets recomputed across the
+boundaries, and the design's own hazards followed cycle by cycle. Each
+finding below comes with the case that fails, and the fix now stands in
+the specification. No requirement was eased.
+
+The last column names the testbench run or flow run that is to cover
+each finding. These runs are planned and have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run (planned)
+   * - R1
+     - The root clock gates are closed during core reset, so the tiles'
+       synchronous resets never see a clock edge. A tile reset in
+       mid-tube wakes with its old state and replays the tube into the
+       banks and the result port.
+     - serious
+     - The root gates are held open during core reset and for
+       ``TILE_RESET_HOLD`` (8) cycles after it, and the enable flop
+       resets to 1. ``evt_ready`` stays low until every tile is out of
+       reset.
+     - resets, four-state reset check
+   * - R2
+     - Words hold four voxels along x, but x-major tubes were walked
+       plane by plane. Each word was issued four times, so either every
+       voxel was weighed four times or a 980-voxel tube took about 1,120
+       cycles instead of 250.
+     - serious
+     - For an x-major tube the walker steps one word column (four
+       planes) per visit and forms each slot's offsets and mask at its
+       own plane.
+     - forward_basic, forward_sustained
+   * - R3
+     - The throughput figure counted every slot of an issued word. It
+       read about 28 while x-major tubes formed only 7 useful weights a
+       cycle.
+     - moderate
+     - Lane slots (goal 27) and in-window weights (goal 19) are reported
+       apart, beside cycles per 1,000 in-window voxels.
+     - forward_sustained, workload
+   * - R4
+     - The platform's SRAM simulation model ORs a write into the stored
+       word. A retire that adds 3 to a stored 5 leaves 13 instead of 8,
+       unload clears nothing, and March C- fails all sixteen good
+       macros.
+     - serious
+     - Project-written simulation models overwrite on a write and drive
+       X on the read data with ``ce_in`` low.
+     - load_unload, test_access
+   * - R5
+     - A mode change or BIST start takes the banks with work in flight.
+       An unload clears a row that a pending retire then writes back with
+       a pre-unload sum, and BIST started mid-run flags a good macro.
+     - serious
+     - Mode, mask, window, TOF and table writes and a BIST start are
+       carried out only when the cluster is drained. Event and image
+       input are refused meanwhile, and ``STATUS`` shows the drained
+       state.
+     - mode_change, test_access
+   * - R6
+     - Sums of 32-bit products in 32-bit accumulators wrap. Two
+       contributions of 0x7FFF8000 reach 0xFFFF0000 and a third wraps.
+     - serious
+     - A contribution is below 2^20. Merge, retire and forward
+       accumulation saturate at 2^32 - 1, and each bank keeps a sticky
+       overflow flag in ``OVERFLOW``.
+     - saturation
+   * - R7
+     - The top's own cells were planned at 17,000, but storage alone is
+       about 8,200 flops. With the saturating adders, rotators and hold
+       buffers at 1,696 SRAM inputs the top reaches about 34,000.
+     - serious
+     - The pending descriptor is kept only in the tile-port register,
+       coalescing entries load through clock gates, and SRAM clock pins
+       hang on the register tree. The top is counted by unit at first
+       synthesis and its planned size corrected, with no function cut.
+     - first synthesis, count by unit against the 34,000 ceiling
+   * - R8
+     - The SRAM row draws 64 mW in about 24,000 um2 (2.7 W/mm2). A drop
+       of 1.3 to 2.7% at 1.6 W/mm2 scales to 2.2 to 4.6% over the
+       spine, above the top's 2.1% share.
+     - serious
+     - Bumps are given as footprints of feed points on M9, M8 and M9
+       are widened over the spine, and the limit is split as 0.3% in the
+       tile and 2.1% at the top.
+     - floorplan IR run of the spine with SRAM currents, IR at both
+       levels at sign-off
+   * - R9
+     - Choosing ``LANES`` by cell count alone could take three lanes (24
+       weights a cycle, below 27) or five (a lane with no voxel to weigh).
+     - serious
+     - ``LANES`` is 4, matching the four-voxel fetch width.
+     - first synthesis at three, four and five lanes
+   * - R10
+     - A tile had no way to learn the mode, R or the TOF bin width. Its
+       ports carried none and the descriptor had no free bit.
+     - serious
+     - Each tile holds copies of mode, R, bin width and TOF scale at
+       fixed table addresses, written to all tiles while drained.
+     - config_change
+   * - R11
+     - Coalescing entries free up on even cycles, so a bank's grants go
+       to the same four tiles and the other four stall.
+     - serious
+     - A tile refused at a bank has priority for that bank's next free
+       entry, so no tile waits more than two rotations.
+     - workload (grant share per tile)
+   * - R12
+     - A table write to a stopped tile is lost. The write lasts one
+       cycle, the clock enable follows a cycle later, and every table
+       keeps its reset value.
+     - serious
+     - The top opens the tile's clock from the request and holds
+       ``tbl_we``, ``tbl_addr`` and ``tbl_wdata`` for three cycles.
+     - registers
+   * - R13
+     - Coordinates in 5.7 format could not hold 32.0. A line leaving
+       through x = 32 wrapped to zero length and a division by zero.
+     - moderate
+     - Coordinates are signed 6.6 relative to the slab centre. A line of
+       zero length or an empty window returns 0 in forward mode and adds
+       nothing in back mode.
+     - forward_basic, back_basic
+   * - R14
+     - BIST done, the fail flags and tile busy entered the ``tck``
+       capture flops unsynchronized, and the crossing check fails.
+     - moderate
+     - Done and busy are synchronized into ``tck``, and the fail flags
+       are captured only when the synchronized done is 1.
+     - test_access, crossing check at sign-off
+   * - R15
+     - The ``clk_cfg`` chain (about 100 flops) cannot be balanced to
+       10% with the core chains. An outline sized at 58% from the scan
+       netlist ends at 63 to 72% routed.
+     - moderate
+     - The 10% balance applies to the ``clk_core`` chains. The outline
+       allows for 8 to 24% growth from the scan netlist.
+     - floorplan and scan check, routed utilization
+
+2 Second review
+===============
+
+The revised plan was reviewed again by working the mode change under
+load, a line at the slab border, the TOF origin, the state after a core
+reset and the tile mask through it. The five faults found are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run (planned)
+   * - R16
+     - A mode change during back-projection deadlocks. The drain
+       withheld grants, so tiles with queued contributions could never
+       empty and never dropped busy.
+     - serious
+     - Grants continue during a drain while any tile is busy or a
+       contribution is in flight. Entries retire once no tile is busy.
+     - mode_change
+   * - R17
+     - The descriptor could not express a line that passes just outside
+       the slab, so border voxels within R of it lost their
+       contributions.
+     - serious
+     - Two points on the line as signed 6.6 coordinates relative to the
+       slab centre, clipped to the slab widened by R. Every slab plane
+       between them is walked.
+     - forward_basic, back_basic
+   * - R18
+     - The TOF bin had no defined origin or scale, so no model could
+       match the window.
+     - serious
+     - The bin is a signed distance along the line from the midpoint of
+       the two points, positive toward the second, converted with the
+       line's length per major-axis step.
+     - forward_basic, config_change
+   * - R19
+     - The accumulators were not cleared after power-up or a core reset,
+       so the first back-projection added into unknown sums.
+     - serious
+     - After every core reset all 256 rows of the eight accumulator
+       banks are written to zero, with ``evt_ready`` low until done.
+     - resets, load_unload
+   * - R20
+     - Writing ``TILE_ENABLE`` = 0 with a descriptor waiting left it with
+       no tile to go to, so the drain never finished and the register
+       port locked.
+     - serious
+     - A mask write is applied only when drained, so the waiting
+       descriptor finishes first. ``evt_ready`` is low while no tile is
+       enabled.
+     - registers
