@@ -42,7 +42,7 @@ each finding. These runs are planned and have not been run yet.
      - resets, four-state reset check
    * - R2
      - Words hold four voxels along x, but x-major tubes were walked
-       plane by plane. Each word was issued four times, so either every
+       plane by plane. Each word was sent four times, so either every
        voxel was weighed four times or a 980-voxel tube took about 1,120
        cycles instead of 250.
      - serious
@@ -51,7 +51,7 @@ each finding. These runs are planned and have not been run yet.
        own plane.
      - forward_basic, forward_sustained
    * - R3
-     - The throughput figure counted every slot of an issued word. It
+     - The throughput figure counted every slot of a word sent. It
        read about 28 while x-major tubes formed only 7 useful weights a
        cycle.
      - moderate
