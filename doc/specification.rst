@@ -98,46 +98,46 @@ The top ports are grouped by interface. Each handshake port transfers
 on a rising ``clk_core`` edge at which both valid and ready are 1 (the
 usual valid/ready rule). Every port is registered inside the cluster.
 
-=====================  =============  =====  ===========================
-port                   direction      width  interface
-=====================  =============  =====  ===========================
-``evt_valid``          in             1      event input, west
-``evt_ready``          out            1      event input
-``evt_data``           in             128    event input
-``fwd_valid``          out            1      forward results, east
-``fwd_ready``          in             1      forward results
-``fwd_data``           out            64     forward results
-``img_in_valid``       in             1      image load, south
-``img_in_ready``       out            1      image load
-``img_in_data``        in             256    image load
-``img_out_valid``      out            1      accumulator unload, south
-``img_out_ready``      in             1      accumulator unload
-``img_out_data``       out            256    accumulator unload
-``cfg_req``            in             1      register port, west, clk_cfg
-``cfg_we``             in             1      register port
-``cfg_addr``           in             16     register port
-``cfg_wdata``          in             32     register port
-``cfg_ack``            out            1      register port
-``cfg_rdata``          out            32     register port
-``ijtag_sel``          in             1      1687 access, west, tck
-``ijtag_ce``           in             1      capture enable
-``ijtag_se``           in             1      shift enable
-``ijtag_ue``           in             1      update enable
-``ijtag_si``           in             1      scan data in
-``ijtag_so``           out            1      scan data out
-``scan_en``            in             1      scan, west
-``test_mode``          in             1      scan
-``scan_in``            in             SCAN_CHAINS  scan
-``scan_out``           out            SCAN_CHAINS  scan
-``clk_core``           in             1      north edge, centre channel
-``clk_cfg``, ``tck``   in             1      west
-``rst_core_n``         in             1      west, asynchronous
-``rst_cfg_n``          in             1      west, asynchronous
-``ijtag_reset_n``      in             1      west, asynchronous
-=====================  =============  =====  ===========================
+=====================  =========  ===========  ================================
+port                   direction  width        interface
+=====================  =========  ===========  ================================
+``evt_valid``          in         1            event input, west
+``evt_ready``          out        1            event input
+``evt_data``           in         128          event input
+``fwd_valid``          out        1            forward results, east
+``fwd_ready``          in         1            forward results
+``fwd_data``           out        64           forward results
+``img_in_valid``       in         1            image load, south
+``img_in_ready``       out        1            image load
+``img_in_data``        in         256          image load
+``img_out_valid``      out        1            accumulator unload, south
+``img_out_ready``      in         1            accumulator unload
+``img_out_data``       out        256          accumulator unload
+``cfg_req``            in         1            register port, west, clk_cfg
+``cfg_we``             in         1            register port
+``cfg_addr``           in         16           register port
+``cfg_wdata``          in         32           register port
+``cfg_ack``            out        1            register port
+``cfg_rdata``          out        32           register port
+``ijtag_sel``          in         1            1687 access, west, tck
+``ijtag_ce``           in         1            capture enable
+``ijtag_se``           in         1            shift enable
+``ijtag_ue``           in         1            update enable
+``ijtag_si``           in         1            scan data in
+``ijtag_so``           out        1            scan data out
+``scan_en``            in         1            scan, west
+``test_mode``          in         1            scan
+``scan_in``            in         SCAN_CHAINS  scan
+``scan_out``           out        SCAN_CHAINS  scan
+``clk_core``           in         1            north edge, centre channel
+``clk_cfg``, ``tck``   in         1            west
+``rst_core_n``         in         1            west, asynchronous
+``rst_cfg_n``          in         1            west, asynchronous
+``ijtag_reset_n``      in         1            west, asynchronous
+=====================  =========  ===========  ================================
 
 ``evt_ready`` is low while the core is in reset or clearing, outside the
-forward and back modes, while a drain is pending (section 7), while no
+forward and back modes, while a drain is pending (section 7.7), while no
 tile is enabled, and while the event input register is full.
 
 3.2 Event descriptor
@@ -192,12 +192,12 @@ resolved in the order x, y, z. The minor axes (u, v) are (y, z) for m =
 x, (x, z) for m = y and (x, y) for m = z. If ``|D_m|`` is 0 the tube is
 empty.
 
-The slopes are
+The slopes are ::
 
-  S_u = sgn(D_u) * floor(``|D_u|`` * 2^12 / ``|D_m|``)
+  S_u = sgn(D_u) * floor(|D_u| * 2^12 / |D_m|)
 
 and the same for v, so ``|S_u|`` is at most 2^12. The length of the line
-per unit step along m, in units of 2^-12, is
+per unit step along m, in units of 2^-12, is ::
 
   L = floor(sqrt(2^24 + S_u^2 + S_v^2)),
 
@@ -211,14 +211,14 @@ Planes are indexed by the voxel index i along m (0..31 for x and y,
 C6_i = (i - H_m) * 64 + 32 in 1/64 voxel. Plane i is walked only if
 min(P0_m, P1_m) <= C6_i <= max(P0_m, P1_m).
 
-The line crosses plane i at the minor coordinate
+The line crosses plane i at the minor coordinate ::
 
   U_i = P0_u * 2^12 + S_u * (C6_i - P0_m)
 
 in units of 2^-18 voxel, and V_i likewise. Voxel j along u has its centre
-at C6_j = (j - H_u) * 64 + 32. Its lateral offset index is
+at C6_j = (j - H_u) * 64 + 32. Its lateral offset index is ::
 
-  iu = floor(``|C6_j * 2^12 - U_i|`` / 2^15),
+  iu = floor(|C6_j * 2^12 - U_i| / 2^15),
 
 in eighths of a voxel, and iv likewise. The voxel is inside the lateral
 window if iu < R and iv < R, where R is the configured half-width in
@@ -232,15 +232,16 @@ midpoint of P0 and P1, positive toward P1, in units of the configured
 bin width BW (unsigned, 4 integer and 8 fraction bits, voxels per bin).
 The TOF table has 32 entries, and the configured scale TS (unsigned, 4
 integer and 8 fraction bits) gives table steps per voxel of distance
-along the line. Both have reset value 0x100 (1.0).
+along the line. Both have reset value 0x100 (1.0). The TOF table index
+of plane i is formed as follows. ::
 
-  LT = floor(L * TS / 2^8)                        (table steps per plane, 2^-12)
+  LT  = floor(L * TS / 2^8)                      (table steps per plane, 2^-12)
 
-  B  = sgn(bin) * floor(``|bin|`` * BW * TS / 2^4)  (table steps, 2^-12)
+  B   = sgn(bin) * floor(|bin| * BW * TS / 2^4)  (table steps, 2^-12)
 
   T_i = sgn(D_m) * ((C6_i * 2^6) - (P0_m + P1_m) * 2^5) * LT - B * 2^12
 
-  g_i = floor(``|T_i|`` / 2^24)
+  g_i = floor(|T_i| / 2^24)
 
 T_i is in units of 2^-24 table steps. Plane i is inside the TOF window if
 g_i < 32. The window is three TOF sigmas about the bin centre when the
@@ -251,7 +252,7 @@ host loads the table G and the scale TS accordingly.
 
 The kernel table K and the TOF table G hold 32 unsigned 16-bit entries
 each (fraction only, 2^-16). A voxel inside both windows of a walked
-plane has the weight
+plane has the weight ::
 
   w = (((K[iu] * K[iv]) >> 16) * G[g]) >> 16,
 
@@ -261,7 +262,7 @@ counted.
 4.5 Forward projection
 ----------------------
 
-With V the 16-bit unsigned image value of a voxel, the line integral is
+With V the 16-bit unsigned image value of a voxel, the line integral is ::
 
   integral = min(floor(sum(w * V) / 2^8), 2^32 - 1)
 
@@ -272,7 +273,7 @@ at 2^32 - 1.
 4.6 Back-projection
 -------------------
 
-Each weighted voxel receives the contribution
+Each weighted voxel receives the contribution ::
 
   c = (w * ratio) >> 12,
 
@@ -501,40 +502,110 @@ through the table port. ``STATUS`` bit 0 shows the drained state.
 7.8 Register block
 ------------------
 
-The register port uses a four-phase handshake on ``clk_cfg``. The host
-raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` held;
-the block raises ``cfg_ack`` with ``cfg_rdata`` valid when the access is
-done; the host drops ``cfg_req``; the block drops ``cfg_ack``. Accesses
-to core-domain registers cross by a four-phase request and acknowledge
-with held data, each side gated by the other side's synchronized reset
-state. Addresses are byte addresses of 32-bit registers. An unmapped
-address reads 0 and ignores writes, and is acknowledged.
+The register port uses a four-phase handshake on ``clk_cfg``:
+
+1. The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and
+   ``cfg_wdata`` held.
+2. The block raises ``cfg_ack`` with ``cfg_rdata`` valid when the access
+   is done.
+3. The host drops ``cfg_req``.
+4. The block drops ``cfg_ack``.
+
+Accesses to core-domain registers cross by a four-phase request and
+acknowledge with held data, each side gated by the other side's
+synchronized reset state. Addresses are byte addresses of 32-bit
+registers. An unmapped address reads 0 and ignores writes, and is
+acknowledged.
 
 The registers are listed below. Reset values apply after a core reset.
 
-==============  ======  ====  ============================================  ============
-address         name    type  bits                                          reset
-==============  ======  ====  ============================================  ============
-0x0000          ID      RO    31:0 0x544F5250                               constant
-0x0004          MODE    RW    2:0 0 idle, 1 load, 2 forward, 3 back,        0
-                              4 unload, drained before applied
-0x0008          STATUS  RO    0 drained, 1 accumulator clear running,       n/a
-                              2 BIST running, 3 drain pending
-0x000C          TILE_ENABLE RW 7:0 one bit per tile                         0xFF
-0x0010          R_CODE  RW    4:0 window half-width, eighths of a voxel     24
-0x0014          TOF_BIN_WIDTH RW 11:0 voxels per bin, 4.8                   0x100
-0x0018          TOF_SCALE RW  11:0 table steps per voxel, 4.8               0x100
-0x0020          EVENT_COUNT RO 31:0 events accepted, wraps                  0
-0x0024          RESULT_COUNT RO 31:0 forward results sent, wraps            0
-0x0028          BUSY_CYCLES RO 31:0 cycles with a tile busy, wraps          0
-0x002C          TILE_STATUS RO 7:0 busy, 15:8 clock enable,                 n/a
-                              23:16 disabled through 1687
-0x0030          OVERFLOW RW1C 7:0 sticky overflow per bank                  0
-0x0034          BIST_STATUS RO 0 done, 1 pass, 31:16 fail per macro         0
-                              (16+i image bank i, 24+i accumulator bank i)
-0x1000+t*0x100  TABLE   WO    write tile t's table port address 7:0        n/a
-0x1800          TABLE_ALL WO  write every tile's table port address 7:0    n/a
-==============  ======  ====  ============================================  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 8 48 12
+
+   * - address
+     - name
+     - type
+     - bits
+     - reset
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 31:0 0x544F5250
+     - constant
+   * - 0x0004
+     - ``MODE``
+     - RW
+     - 2:0 0 idle, 1 load, 2 forward, 3 back, 4 unload, drained before
+       applied
+     - 0
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0 drained, 1 accumulator clear running, 2 BIST running, 3 drain
+       pending
+     - n/a
+   * - 0x000C
+     - ``TILE_ENABLE``
+     - RW
+     - 7:0 one bit per tile
+     - 0xFF
+   * - 0x0010
+     - ``R_CODE``
+     - RW
+     - 4:0 window half-width, eighths of a voxel
+     - 24
+   * - 0x0014
+     - ``TOF_BIN_WIDTH``
+     - RW
+     - 11:0 voxels per bin, 4.8
+     - 0x100
+   * - 0x0018
+     - ``TOF_SCALE``
+     - RW
+     - 11:0 table steps per voxel, 4.8
+     - 0x100
+   * - 0x0020
+     - ``EVENT_COUNT``
+     - RO
+     - 31:0 events accepted, wraps
+     - 0
+   * - 0x0024
+     - ``RESULT_COUNT``
+     - RO
+     - 31:0 forward results sent, wraps
+     - 0
+   * - 0x0028
+     - ``BUSY_CYCLES``
+     - RO
+     - 31:0 cycles with a tile busy, wraps
+     - 0
+   * - 0x002C
+     - ``TILE_STATUS``
+     - RO
+     - 7:0 busy, 15:8 clock enable, 23:16 disabled through 1687
+     - n/a
+   * - 0x0030
+     - ``OVERFLOW``
+     - RW1C
+     - 7:0 sticky overflow per bank
+     - 0
+   * - 0x0034
+     - ``BIST_STATUS``
+     - RO
+     - 0 done, 1 pass, 31:16 fail per macro (16+i image bank i, 24+i
+       accumulator bank i)
+     - 0
+   * - 0x1000+t*0x100
+     - ``TABLE``
+     - WO
+     - write tile t's table port address 7:0
+     - n/a
+   * - 0x1800
+     - ``TABLE_ALL``
+     - WO
+     - write every tile's table port address 7:0
+     - n/a
 
 8 Test
 ======
@@ -578,3 +649,107 @@ parallel: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read
 the word. A rising start bit requests a run, which is carried out under
 the drain rule. A fail flag is set for each macro that reads a wrong
 word. The SRAMs hold zero after a run. The mode is unchanged.
+
+9 Derived sizes and margins
+===========================
+
+The figures in this section are derived from the rules above and from
+the cluster's targets. None of them has been measured on a netlist or a
+layout yet.
+
+9.1 Read path
+-------------
+
+A bank read may take at most five cycles from the tile's request to the
+voxel at the lane input, SRAM read and tile port registers included. The
+path of section 7.3 has one register stage per cycle, as listed below,
+so it meets the budget with no cycle to spare.
+
+====  ==================================  ===================================
+edge  register                            work before the next edge
+====  ==================================  ===================================
+E0    tile request register               tile pin, channel
+E1    top tile-port register              request rotation, SRAM address setup
+E2    SRAM                                SRAM access, return rotation
+E3    top return register at tile edge    channel, tile pin
+E4    tile input register                 lane feed
+E5    lane input                          voxel times weight
+====  ==================================  ===================================
+
+The cycles after E1 and after E2 each carry a rotation across the spine
+and are the ones that limit its width.
+
+9.2 Tile port budgets
+---------------------
+
+Every tile port is registered on both sides, so a port path runs from a
+register in one partition to a register in the other across a channel of
+at most 12 um. The tile's port budgets follow from the 937 ps period and
+30 ps of setup uncertainty:
+
+* Input delay is about 150 ps, the top register's clock-to-q plus the
+  channel wire. This leaves the tile about 757 ps from its pin to its
+  input register.
+* Output delay is about 400 ps, which covers the channel wire, the top
+  register's setup and the clock skew between the two levels with
+  margin. This leaves the tile at least 500 ps (937 - 30 - 400 = 507 ps)
+  from its output register to its pin.
+
+Both budgets count from the mean clock arrival at the tile's port
+registers. The 100 ps of skew allowed through the hierarchy is checked
+by flat timing of these paths across the boundary.
+
+9.3 IR drop
+-----------
+
+Static IR drop is linear in current, so the limit of 3% per rail at 1.25
+times peak power is 3 / 1.25 = 2.4% at peak power. The drops of the two
+levels add, and the 2.4% is shared between them as listed below (at
+0.63 V).
+
+=====  ==============================  =====  =======
+level  path                            share  drop
+=====  ==============================  =====  =======
+tile   M6 pins to cell rails           0.3%   1.9 mV
+top    bumps to tile pins              2.1%   13.2 mV
+total                                  2.4%   15.1 mV
+=====  ==============================  =====  =======
+
+The SRAMs are counted at full access, 8 x 3.0 mW for the image SRAMs and
+8 x 5.0 mW for the accumulator SRAMs, 64 mW in all.
+
+9.4 Lane throughput
+-------------------
+
+Throughput is counted as voxel weights formed per cycle, one for every
+slot of every word that a tile sends. Eight tiles of four lanes give 32
+at most. The goals are listed below.
+
+================================  ====  ========================================
+figure                            goal  derivation
+================================  ====  ========================================
+forward, lane slots               27    84% of 32, about 296 cycles for a tube
+                                        of 1,000 slots on each of eight tiles
+forward, in-window weights        19    70% of 27, the lowest share of a word's
+                                        slots inside a tube's window
+back-projection, lane slots       14    87.5% of 16
+================================  ====  ========================================
+
+Back-projection is bounded by the single-port accumulator SRAMs. A
+retire is a read and a write, so without merging each bank takes one
+four-slot word every two cycles, which is 8 x 4 / 2 = 16 slots a cycle
+for the cluster. Merging in the coalescing buffers can raise the rate
+above that.
+
+9.5 Tile outline
+----------------
+
+The tile outline is 1 : 1.2 (width : height) at 58% utilization,
+counted as standard cells with taps, clock tree and repair buffers,
+without fill or decap, over the core of the routed tile. About
+70 x 84 um (5,880 um2) is expected, which holds about 3,410 um2 of
+routed cell area. Clock tree and repair add 8 to 24% of cell area after
+scan insertion, so the outline is fixed from the first scan-inserted
+netlist at 47 to 54% utilization (58 / 1.24 to 58 / 1.08). An outline
+filled to 58% by the scan netlist would end at 63 to 72% routed. Four
+tiles and three channels of 12 um make a row about 316 um wide.
