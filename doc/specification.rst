@@ -704,7 +704,7 @@ by flat timing of these paths across the boundary.
 
 Static IR drop is linear in current, so the limit of 3% per rail at 1.25
 times peak power is 3 / 1.25 = 2.4% at peak power. The drops of the two
-levels add, and the 2.4% is shared between them as listed below (at
+levels add, and the 2.4% is divided between them as listed below (at
 0.63 V).
 
 =====  ==============================  =====  =======
