@@ -300,9 +300,9 @@ exactly one result. A line of zero length, or one whose window holds no
 voxel, returns an integral of 0. Events accepted in back mode return no
 result.
 
-Results leave in completion order. Tiles that finish together are served
-round robin, so the host matches results to events by ID. Each transfer
-increments ``RESULT_COUNT``.
+Results leave in completion order, and the results of tiles that finish
+together are served round robin. The host matches results to events by
+ID. Each transfer increments ``RESULT_COUNT``.
 
 A tile stays busy until its result has left it, so the host must keep
 taking results while a drain is pending (section 6.4). Otherwise the
@@ -342,9 +342,8 @@ in reset or clearing.
 5.3 Beat counter
 ----------------
 
-The beat counter restarts at 0 whenever
-``MODE`` is written, also with the value already set, and wraps after the
-last beat of the slab. A 513th load beat writes the first four words
+The beat counter restarts at 0 whenever ``MODE`` is written, also with
+the value already set, and wraps after the last beat of the slab. A 513th load beat writes the first four words
 again, and a 1025th unload beat reads the first two words, which by then
 hold zero.
 
@@ -518,9 +517,9 @@ From the request on, ``evt_ready`` and ``img_in_ready`` are 0 and
 busy or a contribution is in flight, so queued contributions can finish.
 Coalescing entries are retired as soon as no tile is busy. The write is
 then applied, any configuration copy it changes is written to all eight
-tiles, and only then is ``cfg_ack`` raised. The register port stays occupied for
-the whole drain. A write of a value that is already set drains in the
-same way.
+tiles, and only then is ``cfg_ack`` raised. The register port stays
+occupied for the whole drain. A write of a value that is already set
+drains in the same way.
 
 7 Host programming sequence
 ===========================
