@@ -116,16 +116,20 @@ FORCE:
 flow-torp_tile: flow-torp_tile-detail_place
 flow-torp_cluster: flow-torp_cluster-detail_place
 
+check.VARS             := UTILIZATION ASPECT MACRO_HALO SCAN_CHAINS MAX_ROUTING_LAYER
+
 # Placed design against the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/torp_tile/detail_place.odb
-	@$(call flow_env,torp_tile,detail_place) CHECK_DB=$< CHECK_REPORT=$(FLOW_BUILD)/torp_tile/reports/check_floorplan.rpt \
-	  $(PNR) scripts/check_floorplan.tcl
+	@$(call flow_env,torp_tile,check) CHECK_DB=$< LIMITS_FILE=signoff/torp_tile.limits.toml \
+	  CHECK_REPORT=$(FLOW_BUILD)/torp_tile/reports/check_floorplan.rpt \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/torp_tile/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/torp_tile/logs/check_floorplan.log; exit $$status
 
 # The same check on a floorplan kept with its pins on the wrong edge and
 # a chain out of balance: it must fail
 check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)/check_bad
-	@$(call flow_env,torp_tile,detail_place) CHECK_DEF=tests/cases/floorplan_bad.def \
+	@$(call flow_env,torp_tile,check) CHECK_DEF=tests/cases/floorplan_bad.def LIMITS_FILE=signoff/torp_tile.limits.toml \
 	  CHECK_REPORT=$(FLOW_BUILD)/check_bad/check_floorplan.rpt \
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad/check.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(FLOW_BUILD)/check_bad/check.log; \

@@ -38,6 +38,10 @@ torp_cluster.TAP_DISTANCE    := 25
 torp_cluster.SCAN_CHAINS     := clk_core 6 clk_cfg 1
 torp_cluster.SCAN_EXCLUDE    :=
 
+# Routing
+torp_cluster.MIN_ROUTING_LAYER    := M2
+torp_cluster.MAX_ROUTING_LAYER    := M7
+
 # Placement
 torp_cluster.PLACE_DENSITY   := 0.60
 torp_cluster.PLACE_SEED      := 1

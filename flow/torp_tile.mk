@@ -33,6 +33,10 @@ torp_tile.TAP_DISTANCE    := 25
 torp_tile.SCAN_CHAINS     := clk_core 4
 torp_tile.SCAN_EXCLUDE    :=
 
+# Routing
+torp_tile.MIN_ROUTING_LAYER := M2
+torp_tile.MAX_ROUTING_LAYER := M6
+
 # Placement
 torp_tile.PLACE_DENSITY   := 0.62
 torp_tile.PLACE_SEED      := 1
