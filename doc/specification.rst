@@ -607,6 +607,56 @@ The registers are listed below. Reset values apply after a core reset.
      - write every tile's table port address 7:0
      - n/a
 
+7.9 Settled corner cases
+------------------------
+
+The following rules complete the register block and the drain rule.
+
+* The table windows are addressed per entry. ``cfg_addr[7:0]`` is the
+  table address and ``cfg_wdata[15:0]`` the entry. Only addresses 0x00
+  to 0x3F (K and G) are passed to the tiles. Writes to other table
+  addresses are ignored, because the configuration registers of the
+  tiles are written only from ``MODE``, ``R_CODE``, ``TOF_BIN_WIDTH`` and
+  ``TOF_SCALE``.
+* A write to a read-only register is ignored and acknowledged. The table
+  windows read 0. Unused register bits read 0.
+* A ``MODE`` write of 5, 6 or 7 is ignored and acknowledged at once. An
+  ``R_CODE`` of 0 is legal and gives empty tubes.
+* A write of 1 to an ``OVERFLOW`` bit in the cycle in which that bank
+  saturates again leaves the bit set.
+* The drain includes the forward results: the top's result registers
+  and the east output register must be empty, so the host must take
+  every result before a mode change completes.
+* In unload mode the image port counts as idle while a beat is on offer
+  and not taken. A ``MODE`` write then discards that beat, whose words
+  have already been cleared, so the host must take all 1,024 beats of a
+  slab before it changes the mode.
+* While BIST runs, ``evt_ready`` and ``img_in_ready`` are low, and a
+  write that needs a drain waits until the run is done.
+* A BIST run starts on a 0 to 1 change of the synchronized start bit.
+  The detector's previous value resets to 1, so a start bit that is
+  already high when a core reset ends starts no run.
+* A tile disabled through the 1687 network still takes a descriptor
+  that already waits at its port. If every tile is disabled while a
+  descriptor waits in the event input register, that descriptor and any
+  drain wait until a tile is enabled again through the 1687 network.
+* A core-domain register access is acknowledged once the core reset tree
+  is released. It does not wait for the accumulator clear, but a write
+  that needs a drain does, since the drained state includes the clear.
+* A reset takes effect within six cycles of its clock after the reset
+  port falls (two-flop synchronizer and reset tree). Transfers in those
+  cycles complete normally.
+* The 1687 network samples its inputs on the rising edge of ``tck``. A
+  SIB's shift bit captures its own update bit. Capture, shift and update
+  take effect at the rising edge when ``ijtag_sel`` and the enable are 1.
+  ``ijtag_so`` is driven from the last shift bit of the path through the
+  SIB multiplexers.
+* The scan chains are numbered on ``scan_in`` and ``scan_out`` as
+  follows: chain c of tile t is bit 4t+c (bits 0 to 31), the top's
+  ``clk_core`` chains follow, and the ``clk_cfg`` chain is the last bit.
+* The 1687 ports have budgets of 8 ns (40% of the ``tck`` period) in and
+  out, and the scan ports 4 ns in shift mode.
+
 8 Test
 ======
 
