@@ -74,10 +74,10 @@ set_output_delay {*}$cfg_reference -max 2000 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_reference -min 0    [get_ports {cfg_ack cfg_rdata[*]}]
 
 # 1687 access, west, on tck
-# The chip's TAP launches and captures these within a quarter period.
-set_input_delay  {*}$tck_reference -max 5000 [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
+# The chip's TAP takes 40% of the period on each side.
+set_input_delay  {*}$tck_reference -max 8000 [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
 set_input_delay  {*}$tck_reference -min 0    [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
-set_output_delay {*}$tck_reference -max 5000 [get_ports ijtag_so]
+set_output_delay {*}$tck_reference -max 8000 [get_ports ijtag_so]
 set_output_delay {*}$tck_reference -min 0    [get_ports ijtag_so]
 
 # Scan, west

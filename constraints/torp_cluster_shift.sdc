@@ -75,28 +75,28 @@ set_output_delay {*}$cfg_reference -max 2000 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_reference -min 0    [get_ports {cfg_ack cfg_rdata[*]}]
 
 # 1687 access, west, on tck
-# The chip's TAP launches and captures these within a quarter period.
-set_input_delay  {*}$tck_reference -max 5000 [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
+# The chip's TAP takes 40% of the period on each side.
+set_input_delay  {*}$tck_reference -max 8000 [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
 set_input_delay  {*}$tck_reference -min 0    [get_ports {ijtag_sel ijtag_ce ijtag_se ijtag_ue ijtag_si}]
-set_output_delay {*}$tck_reference -max 5000 [get_ports ijtag_so]
+set_output_delay {*}$tck_reference -max 8000 [get_ports ijtag_so]
 set_output_delay {*}$tck_reference -min 0    [get_ports ijtag_so]
 
 # Scan, west
 # The last chain is the clk_cfg chain, the others are clk_core chains.
-# Their ports are timed as in the functional mode.
+# The tester takes 4 ns of the shift period on each side.
 set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in  [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_in\[%d\]" $i}]]
 set core_scan_out [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_out*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_out\[%d\]" $i}]]
 set cfg_scan_in   [get_ports "scan_in\[$scan_last\]"]
 set cfg_scan_out  [get_ports "scan_out\[$scan_last\]"]
 
-set_input_delay  {*}$core_reference -max 300  $core_scan_in
+set_input_delay  {*}$core_reference -max 4000 $core_scan_in
 set_input_delay  {*}$core_reference -min 0    $core_scan_in
-set_output_delay {*}$core_reference -max 300  $core_scan_out
+set_output_delay {*}$core_reference -max 4000 $core_scan_out
 set_output_delay {*}$core_reference -min 0    $core_scan_out
-set_input_delay  {*}$cfg_reference  -max 1300 $cfg_scan_in
+set_input_delay  {*}$cfg_reference  -max 4000 $cfg_scan_in
 set_input_delay  {*}$cfg_reference  -min 0    $cfg_scan_in
-set_output_delay {*}$cfg_reference  -max 1300 $cfg_scan_out
+set_output_delay {*}$cfg_reference  -max 4000 $cfg_scan_out
 set_output_delay {*}$cfg_reference  -min 0    $cfg_scan_out
 
 # ----------------------------------------------------------------------
