@@ -19,6 +19,7 @@ cell_libs      = $(foreach vt,$(VT_FLAVOURS), \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS     := $(call cell_libs,SS)
 FAST_LIBS     := $(call cell_libs,FF)
+TYPICAL_LIBS  := $(call cell_libs,TT)
 SRAM_NAMES    := fakeram_256x64 fakeram_256x128
 SRAM_LIBS     := $(foreach m,$(SRAM_NAMES),$(LIB_DIR)/$(m).lib)
 TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -84,6 +85,7 @@ flow_env       = DESIGN=$(1) LEVEL=$($(1).LEVEL) THREADS=$(THREADS) \
                  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($(1).MACRO_LEFS)" \
                  SLOW_LIBS="$(SLOW_LIBS) $($(1).MACRO_SLOW_LIBS)" \
                  FAST_LIBS="$(FAST_LIBS) $($(1).MACRO_FAST_LIBS)" \
+                 TYPICAL_LIBS="$(TYPICAL_LIBS) $($(1).MACRO_TYPICAL_LIBS)" \
                  RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT) \
                  DONT_USE="$(DONT_USE)" SDC=$($(1).SDC) \
                  RESULTS=$(FLOW_BUILD)/$(1) $(call stage_vars,$(1),$(2))
@@ -137,3 +139,29 @@ check-floorplan-bad:
 	  echo "check_floorplan rejected the bad floorplan, as it must"
 
 $(foreach d,$(FLOW_DESIGNS),$(eval $(call synth_rules,$(d))))
+
+# ----------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------
+
+# Abstract and timing models of the placed tile, one corner a session
+TILE_VIEW_SOURCE := detail_place
+TILE_VIEWS       := $(FLOW_BUILD)/torp_tile/views
+VIEW_CORNERS     := slow typical fast
+
+$(TILE_VIEWS)/views.hash: $(FLOW_BUILD)/torp_tile/$(TILE_VIEW_SOURCE).odb FORCE
+	$(call write_stamp,$< flow/tile_views.tcl flow/load.tcl $(torp_tile.SDC),$(VIEW_CORNERS))
+
+$(TILE_VIEWS)/torp_tile.lef: $(TILE_VIEWS)/views.hash
+	@mkdir -p $(TILE_VIEWS) $(FLOW_BUILD)/torp_tile/logs
+	@sed '/set_driving_cell/d' $(torp_tile.SDC) > $(TILE_VIEWS)/torp_tile_views.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "== torp_tile views $$corner"; \
+	  $(call flow_env,torp_tile,views) STAGE=views CORNERS=$$corner VIEWS=$(TILE_VIEWS) \
+	    SDC=$(TILE_VIEWS)/torp_tile_views.sdc STAGE_IN=$(FLOW_BUILD)/torp_tile/$(TILE_VIEW_SOURCE).odb \
+	    $(PNR) flow/tile_views.tcl > $(FLOW_BUILD)/torp_tile/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(FLOW_BUILD)/torp_tile/logs/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: flow-torp_tile-views
+flow-torp_tile-views: $(TILE_VIEWS)/torp_tile.lef

@@ -7,9 +7,11 @@ set results $::env(RESULTS)
 set stage   $::env(STAGE)
 
 # Corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) { read_liberty -corner $corner $lib }
+}
 
 # Previous stage
 if {[file extension $::env(STAGE_IN)] eq ".v"} {
