@@ -59,10 +59,10 @@ global_place.PREVIOUS  := scan_swap
 scan_stitch.PREVIOUS   := global_place
 detail_place.PREVIOUS  := scan_stitch
 
-floorplan.VARS         := UTILIZATION GROWTH ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT
-pins.VARS              := PIN_LAYER PIN_PITCH
-macros.VARS            := MACRO_HALO
-power_grid.VARS        := STRAP_PITCH TAP_DISTANCE
+floorplan.VARS         := UTILIZATION GROWTH ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CHANNEL
+pins.VARS              := PIN_LAYER PIN_PITCH CHANNEL
+macros.VARS            := MACRO_HALO CHANNEL CORE_MARGIN SPINE_CHANNEL WEST_SHARE
+power_grid.VARS        := STRAP_PITCH TAP_DISTANCE MACRO_HALO
 scan_swap.VARS         := SCAN_EXCLUDE
 global_place.VARS      := PLACE_DENSITY PLACE_SEED
 scan_stitch.VARS       := SCAN_CHAINS SCAN_EXCLUDE

@@ -46,3 +46,7 @@ torp_cluster.MAX_ROUTING_LAYER    := M7
 torp_cluster.PLACE_DENSITY   := 0.60
 torp_cluster.PLACE_SEED      := 1
 torp_cluster.MAX_FANOUT      := 24
+
+# Spine
+torp_cluster.SPINE_CHANNEL   := 8
+torp_cluster.WEST_SHARE      := 0.7
