@@ -435,6 +435,12 @@ event that reaches the dispatcher at edge E0 sets the enable flop at E1,
 and the tile captures the descriptor at the first gated edge E2, so a
 tile resumes in two cycles.
 
+The top registers ``busy`` at the tile port, so the tile's busy reaches
+the enable flop up to four cycles after the tile takes a descriptor.
+The enable therefore also stays set for five cycles after a descriptor
+is sent or a table write ends, and the drained state counts those
+cycles as busy.
+
 7.3 Slots and crossbar
 ----------------------
 
