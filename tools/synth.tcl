@@ -46,6 +46,7 @@ report_cell_usage         > $out_dir/cells_by_module.rpt
 report_cell_usage -flat   > $out_dir/cells.rpt
 report_design_area        > $out_dir/area.rpt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/paths.rpt
+report_checks -path_count 20000 -format end > $out_dir/endpoints.rpt
 report_wns                > $out_dir/wns.rpt
 report_tns                > $out_dir/tns.rpt
 
