@@ -17,9 +17,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------
 
-# Functional mode is defined with test_mode low, so the reset bypass of
-# the synchronizers and the forced clock enables are off. scan_en stays
-# free, and the shift paths are timed at the functional clock as well.
+# Functional mode is defined with scan_en and test_mode low, so the
+# scan flops take their data, and the reset release and forced clock
+# enables of test are off. The shift paths are timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
@@ -82,8 +83,7 @@ set_output_delay {*}$tck_reference -min 0    [get_ports ijtag_so]
 
 # Scan, west
 # The last chain is the clk_cfg chain, the others are clk_core chains.
-# Their ports are timed at a third of the functional period, and
-# scan_en, which reaches both domains, against both clocks.
+# Their ports are timed at a third of the functional period.
 set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in  [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_in\[%d\]" $i}]]
 set core_scan_out [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_out*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_out\[%d\]" $i}]]
@@ -98,10 +98,6 @@ set_input_delay  {*}$cfg_reference  -max 1300 $cfg_scan_in
 set_input_delay  {*}$cfg_reference  -min 0    $cfg_scan_in
 set_output_delay {*}$cfg_reference  -max 1300 $cfg_scan_out
 set_output_delay {*}$cfg_reference  -min 0    $cfg_scan_out
-set_input_delay  {*}$core_reference -max 300  [get_ports scan_en]
-set_input_delay  {*}$core_reference -min 0    [get_ports scan_en]
-set_input_delay  {*}$cfg_reference  -max 1300 [get_ports scan_en] -add_delay
-set_input_delay  {*}$cfg_reference  -min 0    [get_ports scan_en] -add_delay
 
 # ----------------------------------------------------------------------
 # Resets

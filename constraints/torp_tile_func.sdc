@@ -13,6 +13,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
 # ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+
+# Functional mode is defined with scan_en low. The tester sets it well
+# ahead of a capture edge, and the shift paths are timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------
 
@@ -58,9 +66,9 @@ set_output_delay {*}$core_reference -min $output_min $core_outputs
 
 # Scan ports
 # These run straight to the top's scan ports, whose budget is a third of
-# the period, plus the wire across the top and, for scan_en, its tree.
+# the period, plus the wire across the top.
 set scan_budget    450
-set_input_delay  {*}$core_reference -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_reference -min 0            [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_reference -max $scan_budget [get_ports scan_in[*]]
+set_input_delay  {*}$core_reference -min 0            [get_ports scan_in[*]]
 set_output_delay {*}$core_reference -max $scan_budget [get_ports scan_out[*]]
 set_output_delay {*}$core_reference -min 0            [get_ports scan_out[*]]
