@@ -65,7 +65,7 @@ macros.VARS            := MACRO_HALO CHANNEL CORE_MARGIN SPINE_CHANNEL WEST_SHAR
 power_grid.VARS        := STRAP_PITCH TAP_DISTANCE MACRO_HALO
 scan_swap.VARS         := SCAN_EXCLUDE
 global_place.VARS      := PLACE_DENSITY PLACE_SEED
-scan_stitch.VARS       := SCAN_CHAINS SCAN_EXCLUDE
+scan_stitch.VARS       := SCAN_CHAINS SCAN_FIRST_CHAIN
 detail_place.VARS      := MAX_FANOUT
 
 stage_script   = $(firstword $(wildcard flow/$($(1).LEVEL)_$(2).tcl) flow/$(2).tcl)
@@ -118,14 +118,16 @@ FORCE:
 flow-torp_tile: flow-torp_tile-detail_place
 flow-torp_cluster: flow-torp_cluster-detail_place
 
-check.VARS             := UTILIZATION ASPECT MACRO_HALO SCAN_CHAINS MAX_ROUTING_LAYER
+check.VARS             := UTILIZATION ASPECT MACRO_HALO SCAN_CHAINS SCAN_FIRST_CHAIN MAX_ROUTING_LAYER
 
 # Placed design against the floorplan and scan targets
-check-floorplan: $(FLOW_BUILD)/torp_tile/detail_place.odb
-	@$(call flow_env,torp_tile,check) CHECK_DB=$< LIMITS_FILE=signoff/torp_tile.limits.toml \
-	  CHECK_REPORT=$(FLOW_BUILD)/torp_tile/reports/check_floorplan.rpt \
-	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/torp_tile/logs/check_floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/torp_tile/logs/check_floorplan.log; exit $$status
+check-floorplan: check-floorplan-torp_tile
+
+check-floorplan-%: $(FLOW_BUILD)/%/detail_place.odb
+	@$(call flow_env,$*,check) CHECK_DB=$< LIMITS_FILE=signoff/$*.limits.toml \
+	  CHECK_REPORT=$(FLOW_BUILD)/$*/reports/check_floorplan.rpt \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/$*/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/$*/logs/check_floorplan.log; exit $$status
 
 # The same check on a floorplan kept with its pins on the wrong edge and
 # a chain out of balance: it must fail

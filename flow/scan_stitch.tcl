@@ -45,39 +45,61 @@ proc connect_port {block port net} {
     }
 }
 
+# Chains are numbered from SCAN_FIRST_CHAIN in the order of the plan,
+# the bits below it belong to the tiles at the top.
 set chain_plan $::env(SCAN_CHAINS)
-set chain 0
+set chain $::env(SCAN_FIRST_CHAIN)
 set report {}
-foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
+set planned {}
+foreach {clock chains} $chain_plan {
     set flops {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set inst [$block findInst [get_full_name [$pin instance]]]
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[dict exists $planned [$inst getName]]} { error "[$inst getName] is clocked by two planned clocks" }
+        dict set planned [$inst getName] $clock
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }
-    if {![llength $flops]} continue
-    set chains [dict get $chain_plan $clock]
+    if {![llength $flops]} { error "no scan flop on $clock" }
 
     set by_y [lsort -real -index 2 $flops]
     set size [expr {int(ceil([llength $by_y] / double($chains)))}]
     for {set band 0} {$band < $chains} {incr band} {
         set members [band_order [lrange $by_y [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
 
-        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        # A chain must not end on a synchronizer's first stage, where the
+        # scan output would read a foreign domain
+        if {[string match *stage1* [[lindex $members end 0] getName]]} {
+            for {set k [expr {[llength $members] - 2}]} {$k >= 0} {incr k -1} {
+                if {![string match *stage1* [[lindex $members $k 0] getName]]} break
+            }
+            if {$k < 0} { error "chain $chain holds only synchronizer stages" }
+            set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
+        }
+
+        set port_in [$block findBTerm "scan_in\[$chain\]"]
+        if {$port_in eq "NULL"} { error "no port scan_in\[$chain\]" }
+        set previous [$port_in getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-            [$block findBTerm "scan_in\[$chain\]"] connect $previous
+            $port_in connect $previous
         }
         foreach member $members {
             set inst [lindex $member 0]
-            set si [$inst findITerm SI]
-            $si connect $previous
+            [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
         connect_port $block "scan_out\[$chain\]" $previous
         lappend report "$chain:$clock:[llength $members]"
         incr chain
+    }
+}
+
+# Every scan flop is on a planned clock
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $planned [$inst getName]]} {
+        error "scan flop [$inst getName] is on no planned clock"
     }
 }
 

@@ -36,7 +36,8 @@ torp_cluster.TAP_DISTANCE    := 25
 
 # Scan
 torp_cluster.SCAN_CHAINS     := clk_core 6 clk_cfg 1
-torp_cluster.SCAN_EXCLUDE    :=
+torp_cluster.SCAN_FIRST_CHAIN := 32
+torp_cluster.SCAN_EXCLUDE    := u_ijtag*
 
 # Routing
 torp_cluster.MIN_ROUTING_LAYER    := M2

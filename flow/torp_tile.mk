@@ -31,6 +31,7 @@ torp_tile.TAP_DISTANCE    := 25
 
 # Scan
 torp_tile.SCAN_CHAINS     := clk_core 4
+torp_tile.SCAN_FIRST_CHAIN := 0
 torp_tile.SCAN_EXCLUDE    :=
 
 # Routing

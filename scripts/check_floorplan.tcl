@@ -58,8 +58,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set free_area [expr {$core_area - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
+# The top's free core is set by the tiles and channels, so only the
+# upper bound holds there.
 set target $::env(UTILIZATION)
-set low    [expr {$target / 1.24 - 0.05}]
+set low    [expr {$level eq "tile" ? $target / 1.24 - 0.05 : 0.0}]
 set high   [expr {$target / 1.08}]
 verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
     [format "placed %.1f%% of the free core, window %.1f to %.1f%% for %.0f%% after 8 to 24%% growth" \
@@ -110,16 +112,14 @@ verdict [expr {![llength $intruders]}] keep_out \
 
 # Edge of each port by its name; the first pattern that matches binds
 if {$level eq "tile"} {
-    set sides {* bottom}
-    set pin_layers {M5}
+    set sides {* {bottom M5}}
 } else {
     set sides {
-        clk_core north
-        fwd_* east
-        img_* south
-        * west
+        clk_core {north M5}
+        fwd_*    {east M4}
+        img_*    {south M7}
+        *        {west M4}
     }
-    set pin_layers {M4 M5}
 }
 set wrong {}
 set unplaced {}
@@ -128,7 +128,7 @@ foreach bterm [$block getBTerms] {
     if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set want ""
-    foreach {pattern side} $sides { if {[string match $pattern $name]} { set want $side; break } }
+    foreach {pattern place} $sides { if {[string match $pattern $name]} { lassign $place want pin_layer; break } }
     set pins [$bterm getBPins]
     if {![llength $pins]} { lappend unplaced $name; continue }
     foreach pin $pins {
@@ -139,7 +139,7 @@ foreach bterm [$block getBTerms] {
             if {[$box yMax] >= [$die yMax]} { lappend edges top north }
             if {[$box xMin] <= [$die xMin]} { lappend edges left west }
             if {[$box xMax] >= [$die xMax]} { lappend edges right east }
-            if {$want ni $edges || $layer ni $pin_layers} { lappend wrong "$name:$layer:[join $edges /]" }
+            if {$want ni $edges || $layer ne $pin_layer} { lappend wrong "$name:$layer:[join $edges /]" }
         }
     }
 }
@@ -227,6 +227,7 @@ proc net_ports {net} {
 
 set seen {}
 set chains {}
+set tile_chains 0
 set broken {}
 set ends_on_sync {}
 set index 0
@@ -238,9 +239,21 @@ while {[set in_term [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
         if {$net eq "NULL"} { lappend broken "$index:open"; break }
         if {"scan_out\[$index\]" in [net_ports $net]} break
         set next ""
+        set through ""
         foreach load [net_loads $net] {
             set load [lindex $load 0]
-            if {[[$load getMTerm] getName] eq "SI"} { set next [$load getInst]; break }
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SI"} { set next [$load getInst]; break }
+            # A tile's chain passes through its block
+            if {[regexp {^scan_in\[(\d+)\]$} $pin -> bit] && [[[$load getInst] getMaster] isBlock]} {
+                set through [[$load getInst] findITerm "scan_out\[$bit\]"]
+                break
+            }
+        }
+        if {$through ne ""} {
+            set net [$through getNet]
+            incr tile_chains
+            continue
         }
         if {$next eq ""} { lappend broken "$index:stops after $length"; break }
         if {[dict exists $seen [$next getName]]} { lappend broken "$index:loops"; break }
@@ -259,15 +272,20 @@ foreach flop $flops { if {![dict exists $seen [$flop getName]]} { incr unchained
 
 set expected 0
 foreach {clock count} $::env(SCAN_CHAINS) { incr expected $count }
-verdict [expr {$index >= $expected}] scan_ports "$index scan ports for $expected chains"
+verdict [expr {$index >= $::env(SCAN_FIRST_CHAIN) + $expected}] scan_ports \
+    "$index scan ports for $::env(SCAN_FIRST_CHAIN) chains below and $expected of the level"
 verdict [expr {![llength $broken]}] scan_trace "[llength $broken] chains broken [lrange $broken 0 4]"
 verdict [expr {$unchained == 0}] scan_cover "[llength $flops] scan flops, $unchained in no chain"
 verdict [expr {![llength $ends_on_sync]}] scan_ends "[llength $ends_on_sync] chains end on a synchronizer's first stage $ends_on_sync"
 
-# clk_core chains balanced within 10% of the longest
-set core_count [expr {[dict exists $::env(SCAN_CHAINS) clk_core] ? [dict get $::env(SCAN_CHAINS) clk_core] : 0}]
-set core_lengths [lsort -integer [lrange $chains end-[expr {$core_count - 1}] end]]
-if {$level eq "tile"} { set core_lengths [lsort -integer $chains] }
+# clk_core chains balanced within 10% of the longest. The level's own
+# chains start at SCAN_FIRST_CHAIN, in the order of the plan.
+set first $::env(SCAN_FIRST_CHAIN)
+set core_lengths {}
+foreach {clock count} $::env(SCAN_CHAINS) {
+    if {$clock eq "clk_core"} { set core_lengths [lsort -integer [lrange $chains $first [expr {$first + $count - 1}]]] }
+    incr first $count
+}
 if {[llength $core_lengths]} {
     set shortest [lindex $core_lengths 0]
     set longest  [lindex $core_lengths end]
@@ -282,7 +300,7 @@ set reached 0
 set inverted 0
 foreach entry [net_loads [[$block findBTerm scan_en] getNet]] {
     lassign $entry load parity
-    if {[[$load getMTerm] getName] ne "SE"} continue
+    if {[[$load getMTerm] getName] ne "SE" || ![string match SDFH* [[[$load getInst] getMaster] getName]]} continue
     if {$parity % 2} { incr inverted } else { incr reached }
 }
 verdict [expr {$reached == [llength $flops] && !$inverted}] scan_enable \
