@@ -386,6 +386,10 @@ register at the end of that cycle. ``bank_slot`` advances by one, modulo
 back-projection mode the tile sends the head of the named bank's queue
 only when ``bank_grant`` is 1. A granted slot may go unused.
 
+In back-projection mode ``bank_data`` carries contribution j of the word
+in bits 32j+19:32j. A contribution is below 2^20 (section 4.6), so bits
+32j+31:32j+20 are zero, and the banks ignore them.
+
 A read request loaded into the tile's request register at edge E0 is
 returned in ``bank_rd_data``, which the tile's input register captures at
 edge E4. The returned word enters the lanes at E5.
@@ -456,21 +460,45 @@ E5 lane input.
 -------------------------------------
 
 Each bank unit has a coalescing buffer of four entries ahead of its
-accumulator SRAM. An entry holds a row tag and four 32-bit sums. A
-contribution is looked up against all entries, and against the entry
-allocated in the previous cycle, in one cycle and merges on a hit. A
-miss allocates a free entry. An entry is retired by a read, add and write
-of the single-port SRAM over two SRAM cycles. A contribution that hits an
-entry under retirement merges before the add, or allocates a new entry
-whose read is ordered after the write. Merge and retire adders saturate
-at 2^32 - 1 and set the bank's sticky overflow flag.
+accumulator SRAM. An entry holds a row tag and four sums. A contribution
+is looked up against all entries, and against the entry allocated in the
+previous cycle, in one cycle and merges on a hit. A miss allocates a
+free entry. An entry is retired by a read, add and write of the
+single-port SRAM over two SRAM cycles. A contribution that hits an entry
+in its read cycle merges before the add. One that hits an entry in its
+write cycle allocates a new entry, whose read is ordered after the
+write. The retire add saturates at 2^32 - 1 and sets the bank's sticky
+overflow flag.
 
-A bank grants a coming slot only when a free entry is reserved for every
-contribution that can be in flight, counting granted slots whose
-contributions have not yet arrived. Grants are fair: a tile refused at a
-bank in one rotation has priority for that bank's next free entry, so no
-tile waits more than two rotations for a grant while it has a
-contribution queued.
+Entries are retired oldest first, and a retire starts whenever the SRAM
+is free and an entry waits. An entry is therefore retired within eight
+cycles of its allocation and holds less than 2^24 in each lane, so a
+merge cannot saturate. Under load a bank retires one entry every two
+cycles.
+
+A grant is decided five cycles before its contribution is looked up. A
+bank grants a slot only when an entry will be free for it at that
+lookup after every granted slot still on its way has taken one. Entries
+counted as free are the free ones, the one under retirement and the
+oldest waiting ones that the SRAM retires before the lookup. A bank
+therefore grants at most four slots in any five cycles. The rates that
+follow are given in the table below.
+
+=====================================  ======================  =================
+traffic at one bank                    contributions a cycle   weights a cycle,
+                                                               cluster
+=====================================  ======================  =================
+every contribution to a new row        0.5                     16
+every contribution merges              0.8                     25.6
+=====================================  ======================  =================
+
+Grants are fair. A tile refused at its slot is flagged. While a flagged
+tile's slot comes within the next two cycles, a tile that is not flagged
+is granted only if an entry remains for the flagged one. A tile refused
+at two slots running is urgent: no other tile is granted in the four
+slots before its next one unless an entry remains for it, so it is
+granted at its third slot. No tile waits more than two rotations for a
+grant while it has a contribution queued.
 
 7.5 Image port unit
 -------------------
@@ -482,6 +510,13 @@ unload mode, beat k (k = 0 to 1023) carries the sums of words 2k and
 2k+1 (bits 127:0 and 255:128), which are written back as zero, so the
 slab is cleared as it leaves. The beat counter restarts when the mode is
 written and wraps at the end of the slab.
+
+Both directions run at one beat a cycle. ``img_in_ready`` is high in
+load mode except while a drain is requested, the accumulators are being
+cleared or BIST runs. ``img_out_valid`` is high only in unload mode. The
+words of an unload beat are cleared once the beat stands in the output
+register, and a beat still there when ``MODE`` is written is dropped,
+so the host must take every beat it wants before it changes the mode.
 
 7.6 Forward result arbiter
 --------------------------
@@ -705,6 +740,11 @@ parallel: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read
 the word. A rising start bit requests a run, which is carried out under
 the drain rule. A fail flag is set for each macro that reads a wrong
 word. The SRAMs hold zero after a run. The mode is unchanged.
+
+A run takes 2,560 cycles. The fail flags clear when a run starts, and
+the done bit and flags hold until the next start or a core reset. The
+accumulator clear after a core reset (section 2.1) is the controller's
+first element, on the eight accumulator SRAMs alone.
 
 9 Derived sizes and margins
 ===========================
