@@ -141,6 +141,10 @@ check-floorplan-bad:
 	  echo "check_floorplan rejected the bad floorplan, as it must"
 
 $(foreach d,$(FLOW_DESIGNS),$(eval $(call synth_rules,$(d))))
+$(foreach n,$(TILE_LANES),$(eval $(call lanes_rules,$(n))))
+
+# The cluster reads the tile's views
+$(FLOW_BUILD)/torp_cluster/synth.hash: $(TILE_VIEWS)/torp_tile.lef
 
 # ----------------------------------------------------------------------
 # Tile views
@@ -167,3 +171,27 @@ $(TILE_VIEWS)/torp_tile.lef: $(TILE_VIEWS)/views.hash
 
 .PHONY: flow-torp_tile-views
 flow-torp_tile-views: $(TILE_VIEWS)/torp_tile.lef
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Early sign-off of each level: the placed tile as DEF, the cluster as
+# its synthesized netlist
+.PHONY: early-torp_tile early-torp_cluster
+
+early-torp_tile: $(FLOW_BUILD)/torp_tile/detail_place.odb
+	signoff run signoff/torp_tile.toml --early $(FLOW_BUILD)/torp_tile/detail_place.def
+
+early-torp_cluster: $(FLOW_BUILD)/torp_cluster/synth.v
+	signoff run signoff/torp_cluster.toml --early $(FLOW_BUILD)/torp_cluster/synth.v
+
+# Tile flow through placement with its checks, equivalence of its netlist
+# with the RTL, and the early sign-off of both levels
+ci-flow:
+	$(MAKE) flow-torp_tile-detail_place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) equiv-tile
+	$(MAKE) early-torp_tile
+	$(MAKE) early-torp_cluster
