@@ -54,10 +54,8 @@ $(FLOW_BUILD)/lanes_$(1)/synth/cells_by_module.rpt: $(torp_tile.FILES) $(torp_ti
 	  || { tail -40 $(FLOW_BUILD)/lanes_$(1)/synth.log; exit 1; }
 endef
 
-$(foreach n,$(TILE_LANES),$(eval $(call lanes_rules,$(n))))
-
 .PHONY: synth-lanes
-synth-lanes: $(foreach n,$(TILE_LANES),$(FLOW_BUILD)/lanes_$(n)/synth/cells_by_module.rpt)
+synth-lanes: $(foreach n,$(TILE_LANES),$(BUILD)/flow/lanes_$(n)/synth/cells_by_module.rpt)
 	@for n in $(TILE_LANES); do echo "LANES=$$n"; grep -i -m3 'cells\|total' $(FLOW_BUILD)/lanes_$$n/synth/cells_by_module.rpt; done
 
 # ----------------------------------------------------------------------
@@ -65,27 +63,33 @@ synth-lanes: $(foreach n,$(TILE_LANES),$(FLOW_BUILD)/lanes_$(n)/synth/cells_by_m
 # ----------------------------------------------------------------------
 
 # The placed netlist carries scan, so scan_en is held low and the scan
-# outputs are left out of both sides.
-TILE_EQUIV     := $(FLOW_BUILD)/torp_tile/equiv
+# outputs are left out of both sides. The checker refuses paths through
+# a link, so the job runs in the real build folder.
+TILE_EQUIV     = $(realpath $(BUILD))/flow/torp_tile/equiv
+comma         := ,
 
 .PHONY: equiv-tile
-equiv-tile: $(FLOW_BUILD)/torp_tile/detail_place.v
+equiv-tile: $(BUILD)/flow/torp_tile/detail_place.odb
 	@rm -rf $(TILE_EQUIV) && mkdir -p $(TILE_EQUIV)/in
-	$(SYNTH) ref --top torp_tile --lib $(firstword $(filter %SEQ_LVT_SS%,$(SLOW_LIBS))) \
-	  --remove-port scan_out -o $(TILE_EQUIV)/in/ref.v $(torp_tile.FILES) > $(TILE_EQUIV)/ref.log 2>&1
-	python3 scripts/strip_ports.py scan_out $< $(TILE_EQUIV)/in/net.v
-	printf '%s\n' \
+	@$(SYNTH) ref --top torp_tile $(foreach l,$(filter %SEQ_%,$(SLOW_LIBS)),--lib $(l)) \
+	  --remove-port scan_out -o $(TILE_EQUIV)/in/ref.v $(torp_tile.FILES) > $(TILE_EQUIV)/ref.log 2>&1 \
+	  || { tail -20 $(TILE_EQUIV)/ref.log; exit 1; }
+	@python3 scripts/strip_ports.py scan_out $(FLOW_BUILD)/torp_tile/detail_place.v $(TILE_EQUIV)/in/net.v
+	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'torp_tile'" \
 	  "verilog_design2_top: 'torp_tile'" \
-	  "liberty_files: [$(foreach l,$(SLOW_LIBS),'$(l)',)]" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach l,$(SLOW_LIBS),'$(l)'))]" \
+	  "ignored_cells: ['TAPCELL_ASAP7_75t_L']" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk_core']" \
 	  "constants: {scan_en: 0}" \
-	  "budget_wall_s: 1200" > $(TILE_EQUIV)/job.yaml
-	cd $(TILE_EQUIV) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1500" > $(TILE_EQUIV)/job.yaml
+	@echo "== torp_tile equivalence of the placed netlist"
+	@cd $(TILE_EQUIV) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
