@@ -19,6 +19,74 @@ name = "shift"
 sdc  = ["constraints/torp_cluster_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# 1687 access: the chip's TAP takes 40% of the tck period on each side
+[[timing.port]]
+name      = "ijtag_*"
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Scan: a third of the period in functional mode, 4 ns in shift mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# The functional budgets hold in shift mode too
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "fwd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "img_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 

@@ -18,6 +18,35 @@ name = "shift"
 sdc  = ["constraints/torp_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Scan ports run straight to the top's scan ports
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Every other port meets a register of the top at the tile edge
+[[timing.port]]
+name      = "*"
+input_ns  = [-0.010, 0.150]
+output_ns = [-0.020, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
