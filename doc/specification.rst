@@ -50,10 +50,13 @@ The sign-off modes are ``func`` and ``shift``. In ``shift``,
 
 Each domain has an asynchronous active-low reset port (``rst_core_n``,
 ``rst_cfg_n``, ``ijtag_reset_n``). The first two pass a two-flop
-synchronizer and a registered reset tree. Every functional flop of the
-core and configuration domains has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. The 1687 network is not scanned and
-uses asynchronously reset flops.
+synchronizer and a registered reset tree. Every control flop of the
+core and configuration domains (valid bits, states, counters, flags) has
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Data registers that are qualified by a valid bit (descriptors, port
+data, entry sums, table entries) have no reset, so no output that they
+drive is used before a valid bit sets. The 1687 network is not scanned
+and uses asynchronously reset flops.
 
 2.1 Core reset alone
 --------------------
