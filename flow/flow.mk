@@ -49,6 +49,8 @@ FLOW_DESIGNS  := torp_tile torp_cluster
 # settings that it names below.
 PLACE_STAGES           := floorplan pins macros power_grid scan_swap \
                           global_place scan_stitch detail_place
+ROUTE_STAGES           := cts global_route
+TREE_STAGES            := global_route
 
 floorplan.PREVIOUS     := synth
 pins.PREVIOUS          := floorplan
@@ -58,6 +60,8 @@ scan_swap.PREVIOUS     := power_grid
 global_place.PREVIOUS  := scan_swap
 scan_stitch.PREVIOUS   := global_place
 detail_place.PREVIOUS  := scan_stitch
+cts.PREVIOUS           := detail_place
+global_route.PREVIOUS  := cts
 
 floorplan.VARS         := UTILIZATION GROWTH ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CHANNEL
 pins.VARS              := PIN_LAYER PIN_PITCH CHANNEL
@@ -67,6 +71,8 @@ scan_swap.VARS         := SCAN_EXCLUDE
 global_place.VARS      := PLACE_DENSITY PLACE_SEED
 scan_stitch.VARS       := SCAN_CHAINS SCAN_FIRST_CHAIN
 detail_place.VARS      := MAX_FANOUT
+cts.VARS               := CTS_MAX_SKEW HOLD_MARGIN
+global_route.VARS      := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
 
 stage_script   = $(firstword $(wildcard flow/$($(1).LEVEL)_$(2).tcl) flow/$(2).tcl)
 stage_vars     = $(foreach v,$($(2).VARS),$(v)="$($(1).$(v))")
@@ -87,12 +93,13 @@ flow_env       = DESIGN=$(1) LEVEL=$($(1).LEVEL) THREADS=$(THREADS) \
                  FAST_LIBS="$(FAST_LIBS) $($(1).MACRO_FAST_LIBS)" \
                  TYPICAL_LIBS="$(TYPICAL_LIBS) $($(1).MACRO_TYPICAL_LIBS)" \
                  RC_SCRIPT=$(RC_SCRIPT) TRACKS_SCRIPT=$(TRACKS_SCRIPT) \
-                 DONT_USE="$(DONT_USE)" SDC=$($(1).SDC) \
-                 RESULTS=$(FLOW_BUILD)/$(1) $(call stage_vars,$(1),$(2))
+                 DONT_USE="$(DONT_USE)" SDC=$($(1).SDC) SHIFT_SDC=$($(1).SHIFT_SDC) \
+                 RESULTS=$(FLOW_BUILD)/$(1) $(call stage_vars,$(1),$(2)) \
+                 CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
 
 define stage_rules
 $(FLOW_BUILD)/$(1)/$(2).hash: $(call previous_stage,$(1),$(2)) FORCE
-	$$(call write_stamp,$(call previous_stage,$(1),$(2)) $(call stage_script,$(1),$(2)) flow/load.tcl flow/save.tcl $($(1).SDC),$(call stage_vars,$(1),$(2)))
+	$$(call write_stamp,$(call previous_stage,$(1),$(2)) $(call stage_script,$(1),$(2)) flow/load.tcl flow/save.tcl $($(1).SDC) $($(1).SHIFT_SDC),$(call stage_vars,$(1),$(2)))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
@@ -105,7 +112,7 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).hash
 flow-$(1)-$(2): $(FLOW_BUILD)/$(1)/$(2).odb
 endef
 
-$(foreach d,$(FLOW_DESIGNS),$(foreach s,$(PLACE_STAGES),$(eval $(call stage_rules,$(d),$(s)))))
+$(foreach d,$(FLOW_DESIGNS),$(foreach s,$(PLACE_STAGES) $(ROUTE_STAGES),$(eval $(call stage_rules,$(d),$(s)))))
 
 # ----------------------------------------------------------------------
 # Checks and aggregates

@@ -24,7 +24,13 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 }
 
 # Constraints and wire values
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the SDC measures once clock_tree_built is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 source $::env(RC_SCRIPT)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)

@@ -51,3 +51,7 @@ torp_cluster.MAX_FANOUT      := 24
 # Spine
 torp_cluster.SPINE_CHANNEL   := 8
 torp_cluster.WEST_SHARE      := 0.7
+
+# Clock tree and repair
+torp_cluster.CTS_MAX_SKEW      := 30
+torp_cluster.HOLD_MARGIN       := 10

@@ -42,3 +42,7 @@ torp_tile.MAX_ROUTING_LAYER := M6
 torp_tile.PLACE_DENSITY   := 0.62
 torp_tile.PLACE_SEED      := 1
 torp_tile.MAX_FANOUT      := 24
+
+# Clock tree and repair
+torp_tile.CTS_MAX_SKEW      := 30
+torp_tile.HOLD_MARGIN       := 10

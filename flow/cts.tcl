@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# cts.tcl    Clock trees, timing and hold repair
+# ----------------------------------------------------------------------
+
+source flow/load.tcl
+
+set block [ord::get_db_block]
+
+# SRAM clocks off the tree
+# The tree builder would give the SRAMs a macro tree of their own,
+# clocked well before the flops that talk to them. Each SRAM's clock pin
+# is taken off and later joined to the leaf of the nearest flop that
+# shared its clock net.
+set hung {}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm clk]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+    lassign [$inst getLocation] sram_x sram_y
+    set nearest ""
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst || ![regexp {^(SDF|DFF)} [[$other getMaster] getName]]} continue
+        lassign [$other getLocation] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$distance < $best} { set best $distance; set nearest $other }
+    }
+    if {$nearest eq ""} { error "no flop shares the clock of [$inst getName]" }
+    $clock_pin disconnect
+    lappend hung $inst $nearest
+}
+
+# Trees
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew $::env(CTS_MAX_SKEW)
+
+# SRAM clocks on the register tree
+foreach {inst flop} $hung {
+    [$inst findITerm clk] connect [[$flop findITerm CLK] getNet]
+}
+
+# Port budgets now follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Shift paths
+# The functional mode holds scan_en low, so the direct QN to SI paths
+# get their hold repair under the shift constraints, before the
+# functional ones are read back.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "shift hold WNS before repair %.1f ps (fast)" [worst_slack -min -corner fast]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+puts [format "shift hold WNS after repair %.1f ps (fast)" [worst_slack -min -corner fast]]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    > $results/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $results/reports/cts_hold.rpt
+report_clock_skew > $results/reports/cts_skew.rpt
+puts [format "stage cts: %d SRAM clocks hung on the register tree, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [expr {[llength $hung] / 2}] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+report_tns
+report_design_area
+
+source flow/save.tcl
