@@ -49,8 +49,8 @@ FLOW_DESIGNS  := torp_tile torp_cluster
 # settings that it names below.
 PLACE_STAGES           := floorplan pins macros power_grid scan_swap \
                           global_place scan_stitch detail_place
-ROUTE_STAGES           := cts global_route
-TREE_STAGES            := global_route
+ROUTE_STAGES           := cts global_route detail_route final
+TREE_STAGES            := global_route detail_route final
 
 floorplan.PREVIOUS     := synth
 pins.PREVIOUS          := floorplan
@@ -62,6 +62,8 @@ scan_stitch.PREVIOUS   := global_place
 detail_place.PREVIOUS  := scan_stitch
 cts.PREVIOUS           := detail_place
 global_route.PREVIOUS  := cts
+detail_route.PREVIOUS  := global_route
+final.PREVIOUS         := detail_route
 
 floorplan.VARS         := UTILIZATION GROWTH ASPECT CORE_MARGIN DIE_WIDTH DIE_HEIGHT CHANNEL
 pins.VARS              := PIN_LAYER PIN_PITCH CHANNEL
@@ -73,6 +75,8 @@ scan_stitch.VARS       := SCAN_CHAINS SCAN_FIRST_CHAIN
 detail_place.VARS      := MAX_FANOUT
 cts.VARS               := CTS_MAX_SKEW HOLD_MARGIN
 global_route.VARS      := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
+detail_route.VARS      := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
+final.VARS             := GDS_FILES
 
 stage_script   = $(firstword $(wildcard flow/$($(1).LEVEL)_$(2).tcl) flow/$(2).tcl)
 stage_vars     = $(foreach v,$($(2).VARS),$(v)="$($(1).$(v))")

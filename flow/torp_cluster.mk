@@ -55,3 +55,6 @@ torp_cluster.WEST_SHARE      := 0.7
 # Clock tree and repair
 torp_cluster.CTS_MAX_SKEW      := 30
 torp_cluster.HOLD_MARGIN       := 10
+
+# GDS
+torp_cluster.GDS_FILES         := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds) $(FLOW_BUILD)/torp_tile/final.gds

@@ -46,3 +46,6 @@ torp_tile.MAX_FANOUT      := 24
 # Clock tree and repair
 torp_tile.CTS_MAX_SKEW      := 30
 torp_tile.HOLD_MARGIN       := 10
+
+# GDS
+torp_tile.GDS_FILES         := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# detail_route.tcl    Detailed routes on the tracks
+# ----------------------------------------------------------------------
+
+source flow/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion
+detailed_route -output_drc $results/reports/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -or_seed 0
+
+# Repair on extracted wires, hold at the fast corner included
+repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+puts [format "stage detail_route: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), violations in reports/route_drc.rpt" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+source flow/save.tcl
