@@ -154,15 +154,13 @@ check-floorplan-bad:
 $(foreach d,$(FLOW_DESIGNS),$(eval $(call synth_rules,$(d))))
 $(foreach n,$(TILE_LANES),$(eval $(call lanes_rules,$(n))))
 
-# The cluster reads the tile's views
-$(FLOW_BUILD)/torp_cluster/synth.hash: $(TILE_VIEWS)/torp_tile.lef
 
 # ----------------------------------------------------------------------
 # Tile views
 # ----------------------------------------------------------------------
 
-# Abstract and timing models of the placed tile, one corner a session
-TILE_VIEW_SOURCE := detail_place
+# Abstract and timing models of the routed tile, one corner a session
+TILE_VIEW_SOURCE := final
 TILE_VIEWS       := $(FLOW_BUILD)/torp_tile/views
 VIEW_CORNERS     := slow typical fast
 
@@ -174,7 +172,7 @@ $(TILE_VIEWS)/torp_tile.lef: $(TILE_VIEWS)/views.hash
 	@sed '/set_driving_cell/d' $(torp_tile.SDC) > $(TILE_VIEWS)/torp_tile_views.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "== torp_tile views $$corner"; \
-	  $(call flow_env,torp_tile,views) STAGE=views CORNERS=$$corner VIEWS=$(TILE_VIEWS) \
+	  $(call flow_env,torp_tile,views) STAGE=views CORNERS=$$corner VIEWS=$(TILE_VIEWS) CLOCK_TREE_BUILT=1 \
 	    SDC=$(TILE_VIEWS)/torp_tile_views.sdc STAGE_IN=$(FLOW_BUILD)/torp_tile/$(TILE_VIEW_SOURCE).odb \
 	    $(PNR) flow/tile_views.tcl > $(FLOW_BUILD)/torp_tile/logs/views_$$corner.log 2>&1 \
 	    || { tail -30 $(FLOW_BUILD)/torp_tile/logs/views_$$corner.log; exit 1; }; \
@@ -182,6 +180,9 @@ $(TILE_VIEWS)/torp_tile.lef: $(TILE_VIEWS)/views.hash
 
 .PHONY: flow-torp_tile-views
 flow-torp_tile-views: $(TILE_VIEWS)/torp_tile.lef
+
+# The cluster reads the tile's views
+$(FLOW_BUILD)/torp_cluster/synth.hash: $(TILE_VIEWS)/torp_tile.lef
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -11,9 +11,10 @@ set corner  $::env(CORNERS)
 set views   $::env(VIEWS)
 file mkdir $views
 
-if {[info exists ::env(CLOCK_TREE_BUILT)]} {
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+# Parasitics of the routed tile where there are some
+set spef [file rootname $::env(STAGE_IN)].spef
+if {[file exists $spef]} {
+    read_spef -corner $corner $spef
 } else {
     estimate_parasitics -placement
 }
