@@ -32,7 +32,7 @@ fail() {
   exit 1
 }
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout bc; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 [ -f "$model" ] || fail "$model not found"

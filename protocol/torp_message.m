@@ -141,8 +141,8 @@ begin
   endexists;
 end;
 
--- Contributions still owed to the banks: queued, in flight or granted
--- to a tile whose queue is not empty.
+-- Grants go on during a drain until this holds, because a busy tile can
+-- finish only through them.
 function quiescent() : boolean;
 begin
   return (forall t : tile_t do !descriptor[t] & !busy(t) endforall)
