@@ -43,12 +43,12 @@ model:
 	@$(MODEL_CHECK) rate_6_hit $(COALESCER) 'period:G' \
 	  RATE_TRACE=40 ROWS=1 ENTRIES=6
 
-	@# grant lead of six cycles, counted to the coalescer input register
-	@$(MODEL_CHECK) coalescer_lead6 $(COALESCER) pass \
-	  GRANT_LEAD=6 WAIT_LIMIT=3
-	@$(MODEL_CHECK) rate_lead6_4_miss $(COALESCER) 'period:GG--GG----' \
-	  RATE_TRACE=60 ROWS=8 GRANT_LEAD=6 WAIT_LIMIT=8
-	@$(MODEL_CHECK) rate_lead6_5_miss $(COALESCER) 'period:GG--' \
-	  RATE_TRACE=48 ROWS=8 GRANT_LEAD=6 WAIT_LIMIT=8 ENTRIES=5
-	@$(MODEL_CHECK) rate_lead6_8_hit $(COALESCER) 'period:G' \
-	  RATE_TRACE=40 ROWS=1 GRANT_LEAD=6 ENTRIES=8
+	@# grant six cycles ahead of the coalescer input register
+	@$(MODEL_CHECK) coalescer_advance6 $(COALESCER) pass \
+	  GRANT_ADVANCE=6 WAIT_LIMIT=3
+	@$(MODEL_CHECK) rate_advance6_4_miss $(COALESCER) 'period:GG--GG----' \
+	  RATE_TRACE=60 ROWS=8 GRANT_ADVANCE=6 WAIT_LIMIT=8
+	@$(MODEL_CHECK) rate_advance6_5_miss $(COALESCER) 'period:GG--' \
+	  RATE_TRACE=48 ROWS=8 GRANT_ADVANCE=6 WAIT_LIMIT=8 ENTRIES=5
+	@$(MODEL_CHECK) rate_advance6_8_hit $(COALESCER) 'period:G' \
+	  RATE_TRACE=40 ROWS=1 GRANT_ADVANCE=6 ENTRIES=8

@@ -7,18 +7,18 @@
 -- ----------------------------------------------------------------------
 
 const
-  TILES       : 2;
-  ROWS        : 2;
-  ENTRIES     : 4;
-  GRANT_LEAD  : 4;
-  SUM_MAX     : 1;
-  BUDGET      : 2;
-  WAIT_LIMIT  : 2;
-  SETTLE_LIMIT : 2 * ENTRIES + 2;
+  TILES          : 2;
+  ROWS           : 2;
+  ENTRIES        : 4;
+  GRANT_ADVANCE  : 4;
+  SUM_MAX        : 1;
+  BUDGET         : 2;
+  WAIT_LIMIT     : 2;
+  SETTLE_LIMIT   : 2 * ENTRIES + 2;
 
   -- The tile request register (E0) is two stages ahead of the
   -- coalescer input register (E2).
-  SEND_STAGE  : GRANT_LEAD - 2;
+  SEND_STAGE     : GRANT_ADVANCE - 2;
 
   -- Faults kept to show that the checks can fail
   WITHHOLD_GRANTS_IN_DRAIN : false;
@@ -39,7 +39,7 @@ type
   exact_t    : 0..BUDGET;
   entry_t    : 0..ENTRIES-1;
   entries_t  : 0..ENTRIES;
-  stage_t    : 1..GRANT_LEAD;
+  stage_t    : 1..GRANT_ADVANCE;
   wait_t     : 0..WAIT_LIMIT;
   settle_t   : 0..SETTLE_LIMIT;
 
@@ -90,11 +90,11 @@ var
   overflow    : boolean;
 
   budget      : 0..BUDGET;
-  issued      : array [row_t] of exact_t;
+  added      : array [row_t] of exact_t;
   cycles      : 0..RATE_TRACE;
 
 -- ----------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------
 
 function saturate(a : 0..SUM_MAX*2) : sum_t;
@@ -121,8 +121,8 @@ begin
          & !in_flight();
 end;
 
-function reserved() : 0..GRANT_LEAD;
-var n : 0..GRANT_LEAD;
+function reserved() : 0..GRANT_ADVANCE;
+var n : 0..GRANT_ADVANCE;
 begin
   n := 0;
   for s : stage_t do
@@ -227,7 +227,7 @@ begin
   for r : row_t do
     sram[r] := 0;
     sram_exact[r] := 0;
-    issued[r] := 0;
+    added[r] := 0;
   endfor;
   overflow := false;
   budget := BUDGET;
@@ -279,7 +279,7 @@ var head : entry_record_t;
 begin
 
   -- Lookup and merge at E2
-  arriving := pipe[GRANT_LEAD];
+  arriving := pipe[GRANT_ADVANCE];
   retired := false;
   head := entries[0];
   if arriving.full then
@@ -313,7 +313,7 @@ begin
     port := PortWrite;
   endif;
 
-  -- Grant for the slot that arrives GRANT_LEAD cycles from now
+  -- Grant for the slot that arrives GRANT_ADVANCE cycles from now
   owner := phase;
   if ENTRIES - valid > reserved() then
     grantable := ENTRIES - valid - reserved();
@@ -365,7 +365,7 @@ begin
   -- Grant and contribution pipeline advance
   for s : stage_t do
     if s > 1 then
-      pipe[GRANT_LEAD + 2 - s] := pipe[GRANT_LEAD + 1 - s];
+      pipe[GRANT_ADVANCE + 2 - s] := pipe[GRANT_ADVANCE + 1 - s];
     endif;
   endfor;
   clear_slot(1);
@@ -381,7 +381,7 @@ begin
       pipe[SEND_STAGE].value := v;
       if v = 1 then
         budget := budget - 1;
-        issued[r] := issued[r] + 1;
+        added[r] := added[r] + 1;
       endif;
       queued[sender] := more;
     endif;
@@ -421,16 +421,16 @@ begin
     settle := 0;
   elsif control = Drained then
     for k : row_t do
-      assert sram[k] = saturate(issued[k]) "row sum differs after drain";
-      assert sram_exact[k] = issued[k] "contribution lost or doubled";
+      assert sram[k] = saturate(added[k]) "row sum differs after drain";
+      assert sram_exact[k] = added[k] "contribution lost or doubled";
     endfor;
-    assert overflow = (exists k : row_t do issued[k] > SUM_MAX endexists)
+    assert overflow = (exists k : row_t do added[k] > SUM_MAX endexists)
       "overflow flag differs after drain";
     control := Run;
     for k : row_t do
       sram[k] := 0;
       sram_exact[k] := 0;
-      issued[k] := 0;
+      added[k] := 0;
     endfor;
     overflow := false;
     budget := BUDGET;
@@ -448,7 +448,7 @@ endruleset;
 -- ----------------------------------------------------------------------
 
 invariant "no contribution lost or doubled"
-  forall k : row_t do held(k) = issued[k] endforall;
+  forall k : row_t do held(k) = added[k] endforall;
 
 invariant "entry sums saturate their exact sums"
   forall i : entry_t do
@@ -461,7 +461,7 @@ invariant "one entry per row"
   endforall endforall;
 
 invariant "overflow only when a row exceeds the maximum"
-  overflow -> exists k : row_t do issued[k] > SUM_MAX endexists;
+  overflow -> exists k : row_t do added[k] > SUM_MAX endexists;
 
 invariant "rate trace ends"
   RATE_TRACE = 0 | cycles < RATE_TRACE;

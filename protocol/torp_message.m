@@ -96,10 +96,10 @@ var
   sram       : array [row_t] of sum_t;
 
   budget     : budget_t;
-  issued     : array [row_t] of sum_t;
+  added     : array [row_t] of sum_t;
 
 -- ----------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------
 
 function busy(t : tile_t) : boolean;
@@ -226,7 +226,7 @@ begin
   undefine port_sum;
   for r : row_t do
     sram[r] := 0;
-    issued[r] := 0;
+    added[r] := 0;
   endfor;
   budget := BUDGET;
 end;
@@ -281,7 +281,7 @@ ruleset t : tile_t do
       tiles[t].count := tiles[t].count + 1;
       if v = 1 then
         budget := budget - 1;
-        issued[r] := issued[r] + 1;
+        added[r] := added[r] + 1;
       endif;
     end;
   endruleset;
@@ -503,7 +503,7 @@ rule "drain is acknowledged"
 begin
   control := Drained;
   for r : row_t do
-    assert sram[r] = issued[r] "row sum differs after drain";
+    assert sram[r] = added[r] "row sum differs after drain";
   endfor;
 end;
 
@@ -515,7 +515,7 @@ begin
   control := Run;
   for r : row_t do
     sram[r] := 0;
-    issued[r] := 0;
+    added[r] := 0;
   endfor;
   budget := BUDGET;
 end;
@@ -525,7 +525,7 @@ end;
 -- ----------------------------------------------------------------------
 
 invariant "no contribution lost or doubled"
-  forall r : row_t do held(r) = issued[r] endforall;
+  forall r : row_t do held(r) = added[r] endforall;
 
 invariant "one open entry per row"
   forall i : entry_t do forall j : entry_t do
