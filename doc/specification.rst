@@ -701,6 +701,39 @@ The following rules complete the register block and the drain rule.
 * The 1687 ports have budgets of 8 ns (40% of the ``tck`` period) in and
   out, and the scan ports 4 ns in shift mode.
 
+7.10 Protocol model check
+-------------------------
+
+The slot, grant, contribution and retire protocol and the coalescing
+pipeline are checked with two Murphi models under ``protocol/``
+(``make model``), at two tiles, one bank, two rows and two to six
+entries. One sum per entry stands for four, because the four sums of an
+entry share their control and the overflow flag is their OR. The runs
+and their state counts are recorded in ``runs/``.
+
+The models settled the following rules, which the bank units follow:
+
+* A drain stops new events and image beats but keeps granting until no
+  tile is busy and no contribution is in flight. With grants withheld,
+  as first planned, a tile with a queued contribution never finishes and
+  the drain never completes (both models show the deadlock).
+* The oldest entry is read whenever the SRAM port is free and written in
+  the next cycle. The same policy retires every entry during a drain.
+* A contribution merges into an entry in its read cycle. In the write
+  cycle it allocates a new entry, whose read follows the write. No two
+  entries ever hold one row.
+* A grant every cycle needs the grant advance plus two entries. With
+  misses only, the single-port SRAM limits a bank to one retire in two
+  cycles whatever the entry count.
+
+The models leave out eight-tile fairness, unload and BIST use of the
+SRAM port, and data beyond two rows and values 0 and 1. The models rank
+refused tiles in the order of refusal. The bank units use the windowed
+rule of section 7.4 instead, because at eight tiles and four entries a
+strict refusal order left four tiles flagged and halved the grant rate.
+The windowed rule is held by an assertion in the RTL and by the
+testbench, not by the models.
+
 8 Test
 ======
 
