@@ -24,8 +24,11 @@ set site_w    0.054
 set row_h     0.270
 set margin    $::env(CORE_MARGIN)
 set channel   $::env(CHANNEL)
-set die_w     [expr {2 * $margin + 4 * $tile_w + 3 * $channel}]
-set die_w     [expr {ceil($die_w / $site_w) * $site_w}]
+# Tile pitch and die width are multiples of 0.432 um, which is both a
+# number of sites and of M5 tracks, so that tile pins land on tracks.
+set pitch     [expr {ceil(($tile_w + $channel) / 0.432 - 1e-6) * 0.432}]
+set die_w     [expr {2 * $margin + 3 * $pitch + $tile_w}]
+set die_w     [expr {ceil($die_w / 0.432 - 1e-6) * 0.432}]
 set die_h     [expr {ceil($die_w * $::env(ASPECT) / (2 * $row_h)) * 2 * $row_h}]
 set spine_h   [expr {$die_h - 2 * $margin - 2 * $tile_h - 2 * $channel}]
 set band_h    [expr {($spine_h - $macro_h) / 2}]

@@ -27,7 +27,14 @@ proc bank_of {inst} {
     return $bank
 }
 
+# Origins snap to 0.432 um in x, a multiple of the site and the M5
+# track pitch, and to 0.048 um in y, the M4 track pitch, so that every
+# block pin lies on a routing track of the top.
+proc snap {value} { return [expr {ceil($value / 0.432 - 1e-6) * 0.432}] }
+
 proc place {inst x y orient} {
+    set x [expr {floor($x / 0.432 + 1e-6) * 0.432}]
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -47,7 +54,7 @@ set tile_h [expr {[[[lindex $tiles 0] getMaster] getHeight] / $dbu}]
 foreach inst $tiles {
     regexp {(\d+)$} [$inst getName] -> index
     set column [expr {$index % 4}]
-    set x [expr {$margin + $column * ($tile_w + $channel)}]
+    set x [expr {$margin + $column * [snap [expr {$tile_w + $channel}]]}]
     if {$index < 4} {
         place $inst $x [expr {$die_h - $margin - $tile_h}] R0
     } else {
@@ -68,10 +75,14 @@ set accums [instances_of $block fakeram_256x128]
 if {[llength $images] != 8 || [llength $accums] != 8} {
     error "found [llength $images] image and [llength $accums] accumulator SRAMs"
 }
-set sram_w   [expr {[[[lindex $accums 0] getMaster] getWidth] / $dbu}]
+set sram_w   [snap [expr {[[[lindex $accums 0] getMaster] getWidth] / $dbu}]]
 set accum_h  [expr {[[[lindex $accums 0] getMaster] getHeight] / $dbu}]
 set image_h  [expr {[[[lindex $images 0] getMaster] getHeight] / $dbu}]
-set spine_channel $::env(SPINE_CHANNEL)
+set spine_channel [snap $::env(SPINE_CHANNEL)]
+
+# The upper image SRAM's lowest pin lies 48 nm above its edge, so the
+# stack leaves six M4 tracks between the two for the way into it.
+set stack_gap 0.288
 set pair_w   [expr {3 * $sram_w + 2 * $spine_channel}]
 set row_w    [expr {4 * $pair_w}]
 
@@ -79,7 +90,7 @@ set row_w    [expr {4 * $pair_w}]
 # BIST, the east end only the result arbiter.
 set core_w   [expr {$die_w - 2 * $margin}]
 set west_end [expr {($core_w - $row_w) * $::env(WEST_SHARE)}]
-set row_x    [expr {round(($margin + $west_end) / 0.054) * 0.054}]
+set row_x    [snap [expr {$margin + $west_end}]]
 set row_y    [expr {round(($die_h - $accum_h) / 2.0 / 0.27) * 0.27}]
 
 foreach inst $images { dict set image_of [bank_of $inst] $inst }
@@ -89,7 +100,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place [dict get $accum_of [expr {2 * $pair}]] $x $row_y MY
     set x [expr {$x + $sram_w + $spine_channel}]
     place [dict get $image_of [expr {2 * $pair}]] $x $row_y R0
-    place [dict get $image_of [expr {2 * $pair + 1}]] $x [expr {$row_y + $image_h}] R0
+    place [dict get $image_of [expr {2 * $pair + 1}]] $x [expr {$row_y + $image_h + $stack_gap}] R0
     set x [expr {$x + $sram_w + $spine_channel}]
     place [dict get $accum_of [expr {2 * $pair + 1}]] $x $row_y R0
 }

@@ -83,9 +83,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $strap -offset [expr {$strap / 2.0}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap -offset [expr {$strap / 2.0}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 5.0 \
-    -offset [expr {$spine_y0 - $core_y + 2.5}] -number_of_straps [expr {int(($spine_y1 - $spine_y0) / 5.0)}]
+# Straps over 1 um wide need 1 um of spacing on M8 and M9. Over the
+# spine a second set falls halfway between the first.
+set spine_first [expr {ceil(($spine_y0 - $core_y) / 10.0) * 10.0}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 \
+    -offset $spine_first -number_of_straps [expr {int(($spine_y1 - $spine_y0) / 10.0)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_space -pitch $m9_pitch \
     -offset [expr {$m9_first - $core_x}]
 add_pdn_connect -grid top -layers {M1 M2}
@@ -97,7 +100,8 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: the top's M7 straps land on their M6 pins
-define_pdn_grid -name tiles -macro -cells torp_tile -voltage_domains CORE -halo {0 0 0 0}
+# The halo keeps the spine's own M5 and M6 straps clear of the tiles' edges
+define_pdn_grid -name tiles -macro -cells torp_tile -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.08
 
 # SRAMs: supply pins on M4 across the whole width. Straps of their own
