@@ -30,12 +30,12 @@ output_ns = [0.0, 8.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Scan: a third of the period in functional mode, 4 ns in shift mode
+# Scan: nothing outside in functional mode, 4 ns in shift mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
