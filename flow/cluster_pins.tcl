@@ -62,8 +62,9 @@ lappend report east [place_row east M4 0.192 $spine_centre $east]
 
 # South: image port on M7, which crosses the south tile row. The pins
 # spread over the whole edge, so that each wire runs straight up over
-# the tiles between the M7 straps instead of crowding a channel.
-set south [ports_of $block {img_in_valid img_in_ready img_in_data img_out_valid img_out_ready img_out_data}]
+# the tiles between the M7 straps instead of crowding a channel. The
+# handshakes sit in the middle, nearest the image port unit.
+set south [ports_of $block {img_in_data img_in_valid img_in_ready img_out_valid img_out_ready img_out_data}]
 set south_pitch [expr {floor(($die_w - 20.0) / [llength $south] / 0.064) * 0.064}]
 lappend report south [place_row south M7 $south_pitch [expr {$die_w / 2.0}] $south]
 
