@@ -83,21 +83,21 @@ set_output_delay {*}$tck_reference -min 0    [get_ports ijtag_so]
 
 # Scan, west
 # The last chain is the clk_cfg chain, the others are clk_core chains.
-# In functional mode nothing outside reads or drives them, so the whole
-# period is left to the wires across the die.
+# In functional mode nothing outside reads or drives them, so nearly
+# the whole period is left to the wires across the die.
 set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in  [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_in\[%d\]" $i}]]
 set core_scan_out [get_ports [lmap i [lrange [lsort -integer [lmap p [get_ports scan_out*] {regsub {.*\[(\d+)\]} [get_name $p] {\1}}]] 0 end-1] {format "scan_out\[%d\]" $i}]]
 set cfg_scan_in   [get_ports "scan_in\[$scan_last\]"]
 set cfg_scan_out  [get_ports "scan_out\[$scan_last\]"]
 
-set_input_delay  {*}$core_reference -max 0    $core_scan_in
+set_input_delay  {*}$core_reference -max 100  $core_scan_in
 set_input_delay  {*}$core_reference -min 0    $core_scan_in
-set_output_delay {*}$core_reference -max 0    $core_scan_out
+set_output_delay {*}$core_reference -max 100  $core_scan_out
 set_output_delay {*}$core_reference -min 0    $core_scan_out
-set_input_delay  {*}$cfg_reference  -max 0    $cfg_scan_in
+set_input_delay  {*}$cfg_reference  -max 100  $cfg_scan_in
 set_input_delay  {*}$cfg_reference  -min 0    $cfg_scan_in
-set_output_delay {*}$cfg_reference  -max 0    $cfg_scan_out
+set_output_delay {*}$cfg_reference  -max 100  $cfg_scan_out
 set_output_delay {*}$cfg_reference  -min 0    $cfg_scan_out
 
 # ----------------------------------------------------------------------
