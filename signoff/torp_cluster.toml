@@ -30,12 +30,13 @@ output_ns = [0.0, 8.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
-# Scan: nothing outside in functional mode, 4 ns in shift mode
+# Scan: 100 ps in functional mode, where nothing outside uses them,
+# and 4 ns in shift mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
