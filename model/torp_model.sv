@@ -2,6 +2,8 @@
 // torp_model.sv    Transaction-level reference model of the cluster
 // ----------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 package torp_model;
 
   // ====================================================================
@@ -306,8 +308,11 @@ package torp_model;
       v = (m == 2) ? 1 : 2;
 
       // Slopes, length per plane and TOF terms
-      slope_u     = sign_of(delta[u]) * ((magnitude(delta[u]) * 4096) / magnitude(delta[m]));
-      slope_v     = sign_of(delta[v]) * ((magnitude(delta[v]) * 4096) / magnitude(delta[m]));
+      // The slope carries the sign of D_u / D_m, so that U_i follows the line
+      // also when P1 lies below P0 along m. The sign of D_u alone would
+      // mirror such a line about P0.
+      slope_u     = sign_of(delta[u]) * sign_of(delta[m]) * ((magnitude(delta[u]) * 4096) / magnitude(delta[m]));
+      slope_v     = sign_of(delta[v]) * sign_of(delta[m]) * ((magnitude(delta[v]) * 4096) / magnitude(delta[m]));
       length      = isqrt(longint'(1 << 24) + slope_u * slope_u + slope_v * slope_v);
       plane_steps = (length * longint'(c.tof_scale)) / 256;
       bin         = longint'($signed(d.bin));

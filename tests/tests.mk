@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# tests.mk    Local testbench build and runs
+# ----------------------------------------------------------------------
+
+BENCH_BUILD    := $(BUILD)/bench
+BENCH_THREADS  ?= 4
+BENCH_PERIOD   := 0.937
+BENCH_TESTS    := forward_basic back_basic forward_sustained workload registers reset_core \
+                  reset_config_test drain ijtag_bist saturation idle
+
+# The RTL list comes from the design description, so these runs see what sign-off sees
+BENCH_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/torp_cluster.json"))["files"]))' 2>/dev/null)
+BENCH_FILES    := $(BENCH_RTL) sim/fakeram_256x64.v sim/fakeram_256x128.v model/torp_model.sv tb/torp_cluster_tb.sv
+
+# Sign-off brings its own models of kit cells; local runs use these
+BENCH_CELLS    := tb/ICGx1_ASAP7_75t_R.sv tb/ICGx2_ASAP7_75t_R.sv
+
+BENCH_VERILATE  = verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal
+
+# ----------------------------------------------------------------------
+# Cluster bench
+# ----------------------------------------------------------------------
+
+$(BENCH_BUILD)/cluster/Vtorp_cluster_tb: $(BENCH_FILES) $(BENCH_CELLS)
+	@mkdir -p $(BENCH_BUILD)/cluster
+	@echo "== bench build"
+	@$(BENCH_VERILATE) --top-module torp_cluster_tb -Mdir $(BENCH_BUILD)/cluster \
+	  $(BENCH_FILES) $(BENCH_CELLS) > $(BENCH_BUILD)/cluster/build.log 2>&1 \
+	  || { grep -m20 '%Error' $(BENCH_BUILD)/cluster/build.log; tail -5 $(BENCH_BUILD)/cluster/build.log; exit 1; }
+
+# Each run passes when its last own line is BENCH PASS and no line says BENCH FAIL
+.PHONY: bench
+bench: $(BENCH_BUILD)/cluster/Vtorp_cluster_tb
+	@failed=0; total=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_BUILD)/cluster/$$test.log; \
+	  start=$$(date +%s%N); \
+	  $< +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
+	  last=$$(grep -v '^- ' $$log | tail -n1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-20s %-5s %6d ms  %s\n' $$test $$verdict $$ms "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	echo "total $$total ms, $$failed failing"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Reference model cases
+# ----------------------------------------------------------------------
+
+$(BENCH_BUILD)/model/Vtorp_model_tb: model/torp_model.sv tb/torp_model_tb.sv
+	@mkdir -p $(BENCH_BUILD)/model
+	@$(BENCH_VERILATE) --top-module torp_model_tb -Mdir $(BENCH_BUILD)/model \
+	  model/torp_model.sv tb/torp_model_tb.sv > $(BENCH_BUILD)/model/build.log 2>&1 \
+	  || { grep -m20 '%Error' $(BENCH_BUILD)/model/build.log; exit 1; }
+
+.PHONY: bench-model
+bench-model: $(BENCH_BUILD)/model/Vtorp_model_tb
+	@$< | grep -v '^- '
