@@ -197,9 +197,11 @@ empty.
 
 The slopes are ::
 
-  S_u = sgn(D_u) * floor(|D_u| * 2^12 / |D_m|)
+  S_u = sgn(D_u) * sgn(D_m) * floor(|D_u| * 2^12 / |D_m|)
 
-and the same for v, so ``|S_u|`` is at most 2^12. The length of the line
+and the same for v, so ``|S_u|`` is at most 2^12. The sign is that of
+D_u / D_m, so that U_i below follows the line when P1 lies below P0
+along m. The length of the line
 per unit step along m, in units of 2^-12, is ::
 
   L = floor(sqrt(2^24 + S_u^2 + S_v^2)),
