@@ -85,7 +85,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=forward_basic"
+      "+test=forward_basic",
+      "+test=back_basic",
+      "+test=forward_sustained",
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_config_test",
+      "+test=drain",
+      "+test=ijtag_bist",
+      "+test=saturation",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,17 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=forward_basic"
+      "+test=forward_basic",
+      "+test=back_basic",
+      "+test=forward_sustained",
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_config_test",
+      "+test=drain",
+      "+test=ijtag_bist",
+      "+test=saturation",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",
