@@ -118,8 +118,9 @@ pdngen
 # Bump feed points
 # ----------------------------------------------------------------------
 
-# Each bump feeds its net at points along the M9 strap under its pad,
-# one every 2 um, written for the drop analysis and for sign-off.
+# Each bump feeds its net at points on the M9 strap under its pad, in
+# three lines along the strap and one point every 2 um along each,
+# written for the drop analysis and for sign-off.
 proc strap_under {block net_name x0 x1 y0 y1} {
     set dbu [expr {double([$block getDefUnits])}]
     set net [$block findNet $net_name]
@@ -145,8 +146,10 @@ for {set i 0} {$i < $columns} {incr i} {
         set strap_x [strap_under $block $net [expr {$x - $pad / 2}] [expr {$x + $pad / 2}] \
                          [expr {$y - $pad / 2}] [expr {$y + $pad / 2}]]
         if {$strap_x eq ""} { error "no $net strap on M9 under the bump at $x $y" }
-        for {set dy [expr {-$pad / 2 + 1}]} {$dy < $pad / 2} {set dy [expr {$dy + 2}]} {
-            dict lappend sources $net [list $strap_x [expr {$y + $dy}]]
+        foreach dx {-1.5 0.0 1.5} {
+            for {set dy [expr {-$pad / 2 + 1}]} {$dy < $pad / 2} {set dy [expr {$dy + 2}]} {
+                dict lappend sources $net [list [expr {$strap_x + $dx}] [expr {$y + $dy}]]
+            }
         }
     }
 }

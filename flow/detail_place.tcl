@@ -7,6 +7,9 @@ source flow/load.tcl
 # The fanout bound gives scan_en and the resets their buffer trees
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 
+# Every switching port gets its own buffer
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -207,3 +207,16 @@ ci-flow:
 	$(MAKE) equiv-tile
 	$(MAKE) early-torp_tile
 	$(MAKE) early-torp_cluster
+
+# ----------------------------------------------------------------------
+# Bump feed points for sign-off
+# ----------------------------------------------------------------------
+
+# Written from the power grid stage; commit the result whenever the
+# die changes, since sign-off reads it from the configuration.
+signoff/torp_cluster_bumps.toml: $(FLOW_BUILD)/torp_cluster/power_grid.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/torp_cluster/bumps_VDD.csv \
+	  $(FLOW_BUILD)/torp_cluster/bumps_VSS.csv $@
+
+.PHONY: bump-sources
+bump-sources: signoff/torp_cluster_bumps.toml
