@@ -84,4 +84,20 @@ core is 53% used against the target of 58%. The outline could shrink by
 about 4% if the tile stays at this size. SLVT cells are 14.9% of the
 cells and LVT 11.1%.
 
-Not run: sign-off of the routed tile. The slacks above are the flow's.
+4 Sign-off timing
+-----------------
+
+Sign-off's timing group on the routed tile of R08 (``signoff run
+signoff/torp_tile.toml --only timing``) passed slack, clocks, sdc,
+constrained, exceptions, corners and parasitics, with a setup slack of
+31.6 ps and a hold slack of 12.0 ps over both modes and corners. It
+failed electrical, since 123 ports met logic with no buffer between:
+
+    fail port_buffers: 123 ports meet logic with no buffer or pad between
+
+The placement stage now buffers every input and output port before
+repair (R11, R12, RTL with 7881 flops). Sign-off's electrical and slack
+checks then passed, with 37.3 ps of setup and 12.0 ps of hold slack.
+
+The other sign-off groups (function, logic, layout, decks) were not
+run on the tile.

@@ -27,6 +27,8 @@ R07    2026-12-22  1500c44  tile     detail place  -39.0     -932.3      -16.5  
 R08    2026-12-22  1500c44  tile     final         +24.5     0.0         +12.1     0         0      6258       40653
 R09    2026-12-22  1500c44  cluster  detail place  -295.3    -34887.7    -7.7      n/a       n/a    123382     53757
 R10    2026-12-22  1500c44  cluster  final         +25.8     0.0         +10.9     0         0      125292     74179
+R11    2026-12-22  f2ca724  tile     detail place  -17.9     -342.8      -8.5      n/a       n/a    6181       39928
+R12    2026-12-22  f2ca724  tile     final         +24.9     0.0         +12.1     0         0      6327       41163
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -40,4 +42,6 @@ R04           ``r04_spine_drop.rst``: grid-only drop of the spine at floorplan
 R05, R06      ``r05_cluster_first_layout.rst``: first layout of the cluster
 R07 to R10    the same flow on a later revision of the tile RTL (7786 flops),
               with the outline 101.20 x 121.50 um and the die 440.2 um
+R11, R12      ``r02_tile_first_layout.rst`` section 4: port buffers added, and
+              the tile's sign-off timing
 ============  ==================================================================
