@@ -2,7 +2,7 @@
 # torp_cluster.toml    Sign-off configuration of the cluster top
 # ----------------------------------------------------------------------
 
-include = "signoff/torp_cluster.limits.toml"
+include = ["signoff/torp_cluster.limits.toml", "signoff/torp_cluster_bumps.toml"]
 design  = "designs/torp_cluster.json"
 patience = 3
 
