@@ -292,9 +292,9 @@ package torp_model;
       half[0] = 16;
       half[1] = 16;
       half[2] = 4;
-      size[0] = SLAB_X;
-      size[1] = SLAB_Y;
-      size[2] = SLAB_Z;
+      size[0] = longint'(SLAB_X);
+      size[1] = longint'(SLAB_Y);
+      size[2] = longint'(SLAB_Z);
       foreach (delta[a]) delta[a] = p1[a] - p0[a];
 
       // Major and minor axes
@@ -328,7 +328,7 @@ package torp_model;
         plane_tof[i] = 0;
         plane_u[i] = 0;
         plane_v[i] = 0;
-        if (i >= size[m]) continue;
+        if (longint'(i) >= size[m]) continue;
         centre = (longint'(i) - half[m]) * 64 + 32;
         if (centre < low || centre > high) continue;
         tof_position = sign_of(delta[m]) * (centre * 64 - (p0[m] + p1[m]) * 32) * plane_steps
@@ -363,9 +363,9 @@ package torp_model;
             offset_u = magnitude(centre_u * 4096 - plane_u[plane]) / 32768;
             offset_v = magnitude(centre_v * 4096 - plane_v[plane]) / 32768;
             if (offset_u >= longint'(c.r_code) || offset_v >= longint'(c.r_code)) continue;
-            ku = c.kernel[offset_u];
-            kv = c.kernel[offset_v];
-            w  = (((longint'(ku) * longint'(kv)) >> 16) * longint'(c.tof[plane_tof[plane]])) >> 16;
+            ku = c.kernel[offset_u[4:0]];
+            kv = c.kernel[offset_v[4:0]];
+            w  = (((longint'(ku) * longint'(kv)) >> 16) * longint'(c.tof[plane_tof[plane][4:0]])) >> 16;
             tube.voxel.push_back(voxel_index(x, y, z));
             tube.weight.push_back(int'(w));
             word_used[voxel_index(x, y, z) / 4] = 1;
@@ -402,7 +402,7 @@ package torp_model;
     endfunction
 
     function void back(descriptor_t d, int tile);
-      back_tube(project(d, tile_config[tile]), d.ratio);
+      back_tube(project(d, tile_config[tile]), 32'(d.ratio));
     endfunction
 
     // ------------------------------------------------------------------
