@@ -24,6 +24,20 @@ proc band_order {flops} {
     return $ordered
 }
 
+# Flops behind one clock gate stay together in a chain, in the order of
+# the walk, so that few shift paths cross between branches of the tree
+# that stand apart in time.
+proc gate_order {members} {
+    set groups {}
+    foreach member $members {
+        set net [[[lindex $member 0] findITerm CLK] getNet]
+        dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $member
+    }
+    set ordered {}
+    foreach {net group} $groups { lappend ordered {*}$group }
+    return $ordered
+}
+
 proc connect_port {block port net} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "no port $port" }
@@ -66,7 +80,7 @@ foreach {clock chains} $chain_plan {
     set by_y [lsort -real -index 2 $flops]
     set size [expr {int(ceil([llength $by_y] / double($chains)))}]
     for {set band 0} {$band < $chains} {incr band} {
-        set members [band_order [lrange $by_y [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]
+        set members [gate_order [band_order [lrange $by_y [expr {$band * $size}] [expr {($band + 1) * $size - 1}]]]]
 
         # A chain must not end on a synchronizer's first stage, where the
         # scan output would read a foreign domain
