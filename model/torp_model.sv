@@ -412,7 +412,7 @@ package torp_model;
     function void load_beat(int beat, logic [255:0] data);
       for (int n = 0; n < 4; n++) begin
         int word = 4 * beat + n;
-        for (int j = 0; j < 4; j++) image[4 * word + j] = data[64 * n + 16 * j +: 16];
+        for (int j = 0; j < 4; j++) image[4 * word + j] = 32'(data[64 * n + 16 * j +: 16]);
       end
     endfunction
 
@@ -472,17 +472,17 @@ package torp_model;
     // State after an acknowledged write
     function void register_write(logic [15:0] address, logic [31:0] data);
       case (address)
-        ADDR_MODE:          mode        = data[2:0];
-        ADDR_TILE_ENABLE:   tile_enable = data[7:0];
-        ADDR_R_CODE:        foreach (tile_config[t]) tile_config[t].r_code    = data[4:0];
-        ADDR_TOF_BIN_WIDTH: foreach (tile_config[t]) tile_config[t].bin_width = data[11:0];
-        ADDR_TOF_SCALE:     foreach (tile_config[t]) tile_config[t].tof_scale = data[11:0];
+        ADDR_MODE:          mode        = 32'(data[2:0]);
+        ADDR_TILE_ENABLE:   tile_enable = 32'(data[7:0]);
+        ADDR_R_CODE:        foreach (tile_config[t]) tile_config[t].r_code    = 32'(data[4:0]);
+        ADDR_TOF_BIN_WIDTH: foreach (tile_config[t]) tile_config[t].bin_width = 32'(data[11:0]);
+        ADDR_TOF_SCALE:     foreach (tile_config[t]) tile_config[t].tof_scale = 32'(data[11:0]);
         ADDR_OVERFLOW:      overflow = overflow & ~data[7:0];
         default: begin
           if (address >= ADDR_TABLE_BASE && address < ADDR_TABLE_ALL)
-            table_write((address - ADDR_TABLE_BASE) >> 8, address[7:0], data);
+            table_write(32'(address - ADDR_TABLE_BASE) >> 8, 32'(address[7:0]), data);
           else if (address >= ADDR_TABLE_ALL && address < ADDR_TABLE_ALL + 'h100)
-            table_write(-1, address[7:0], data);
+            table_write(-1, 32'(address[7:0]), data);
         end
       endcase
     endfunction
@@ -504,7 +504,7 @@ package torp_model;
         ADDR_RESULT_COUNT:  value = result_count;
         ADDR_BUSY_CYCLES:   known_bits = 0;
         ADDR_TILE_STATUS:   known_bits = 32'hFF00_0000;
-        ADDR_OVERFLOW:      value = overflow;
+        ADDR_OVERFLOW:      value = 32'(overflow);
         ADDR_BIST_STATUS:   value = bist_done ? 32'h0000_0003 : 32'h0;
         default: begin
           if (address >= ADDR_TABLE_BASE && address < ADDR_TABLE_ALL + 'h100) known_bits = 0;
