@@ -33,9 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
+# Sign-off holds register clock pins to 60 ps of slew at the typical
+# corner. The tree is built at the slow corner, where slews are about
+# half as long again, so its sinks aim at CTS_MAX_SINK_SLEW there.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
 # SRAM clocks on the register tree
 foreach {inst flop} $hung {

@@ -54,6 +54,7 @@ torp_cluster.WEST_SHARE      := 0.7
 
 # Clock tree and repair
 torp_cluster.CTS_MAX_SKEW      := 30
+torp_cluster.CTS_MAX_SINK_SLEW := 75
 torp_cluster.HOLD_MARGIN       := 10
 
 # GDS

@@ -45,6 +45,7 @@ torp_tile.MAX_FANOUT      := 24
 
 # Clock tree and repair
 torp_tile.CTS_MAX_SKEW      := 30
+torp_tile.CTS_MAX_SINK_SLEW := 75
 torp_tile.HOLD_MARGIN       := 10
 
 # GDS
