@@ -9,6 +9,10 @@ EQUIV          := eqcheck
 
 SYNTH_EFFORT   ?= medium
 
+# Steps that only the router's own commands do, sourced by flow/
+ROUTE_REPAIR_HOOK := tools/hooks/repair_routed.tcl
+GDS_HOOK          := tools/hooks/write_gds.tcl
+
 # ----------------------------------------------------------------------
 # Synthesis of one level: synth_rules,DESIGN
 # ----------------------------------------------------------------------
