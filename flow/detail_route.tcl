@@ -11,8 +11,7 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
     -droute_end_iter 64 -or_seed 0
 
 # Repair on extracted wires, hold at the fast corner included
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source $::env(ROUTE_REPAIR_HOOK)
 
 puts [format "stage detail_route: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), violations in reports/route_drc.rpt" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]

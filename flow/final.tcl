@@ -27,5 +27,4 @@ report_design_area
 write_db  $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $::env(GDS_FILES) \
-    -allow_empty {fakeram.*} $results/final.gds
+source $::env(GDS_HOOK)
