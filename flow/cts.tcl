@@ -41,9 +41,36 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
 # SRAM clocks on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# net ahead of the nearest flop's leaf buffer. Its clock then arrives
+# with the flop's, and the SRAM's pin load stays off that leaf.
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set sram_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set count 0
 foreach {inst flop} $hung {
-    [$inst findITerm clk] connect [[$flop findITerm CLK] getNet]
+    set leaf [[$flop findITerm CLK] getNet]
+    set source $leaf
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set source [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set macro [$inst getBBox]
+    set x [expr {[$box xMin] <= [$macro xMin] + $dbu ? [$macro xMin] - 3 * $dbu : [$macro xMax] + 3 * $dbu}]
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
+    $buffer setLocation $x [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    incr count
 }
+global_connect
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1
