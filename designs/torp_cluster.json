@@ -102,7 +102,8 @@
   "model": "model/torp_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "torp_tile"
   ],
   "platform": "asap7",
   "flow": {
