@@ -89,4 +89,45 @@ tile's own insertion. The tile's timing models carry no scan arcs,
 because functional mode holds scan_en low, so shift paths into the tiles
 are not timed at the top. SLVT cells are 23.9% of the top's cells.
 
-Not run: sign-off of the cluster, and flat timing across the hierarchy.
+5 Scan order and sign-off timing
+--------------------------------
+
+Of the hold buffers of R10, 4908 fed SI pins: the band walk strung
+flops of different clock gates together, whose branches of the tree
+stand up to 300 ps apart in shift mode. Chains now keep the flops of one
+gate together, in the order of the walk (R13 to R16). SI pins then took
+540 hold buffers, and the top's final netlist held 6637 hold buffers
+against 12,524, with 67,212 placed cells against 74,179. The 1146
+buffers at the accumulator SRAMs' data inputs remain.
+
+Sign-off's timing group on the cluster of R10 (``signoff run
+signoff/torp_cluster.toml --only timing``) passed slack in both modes at
+both corners, with 6.8 ps of setup and 12.4 ps of hold slack, and passed
+electrical, sdc, constrained and exceptions. It failed clocks on the
+slew at register clock pins at the typical corner:
+
+    fail slew/func/TT: 106.33 ps (at most 60), u_fwd_arbiter.held_data[480]$_DFFE_PP_/CLK; 56 of 8611 pins over
+
+The tree builder now aims its sinks at 75 ps of slew at the slow
+corner. The next run still failed the same 56 pins, now at 126.8 ps on
+``u_spine.u_bist.expect_value``: they were the flops that shared a leaf
+with an SRAM clock pin, which the SRAM's load slowed.
+
+6 SRAM clock buffers
+--------------------
+
+Each SRAM's clock pin now hangs on a BUFx4 of its own beside the pin,
+fed from the net ahead of the nearest flop's leaf buffer, so that the
+SRAM is clocked with that flop and its pin load stays off the leaf
+(R17 to R20). The hold buffers at the accumulator SRAMs' data inputs
+(1146 in R16) went, the top's final netlist held 5904 hold buffers, and
+setup at the clock tree stage rose from -146.8 to 0.0 ps.
+
+Sign-off's clocks and slack checks on R20 then passed, with 11.9 ps of
+setup and 12.5 ps of hold slack:
+
+    PASS  clocks       22 of 22 items passed, 847 s
+    PASS  slack        42 of 42 items passed, 220 s
+
+Not run: the other sign-off groups of the cluster, and flat timing
+across the hierarchy.

@@ -29,6 +29,14 @@ R09    2026-12-22  1500c44  cluster  detail place  -295.3    -34887.7    -7.7   
 R10    2026-12-22  1500c44  cluster  final         +25.8     0.0         +10.9     0         0      125292     74179
 R11    2026-12-22  f2ca724  tile     detail place  -17.9     -342.8      -8.5      n/a       n/a    6181       39928
 R12    2026-12-22  f2ca724  tile     final         +24.9     0.0         +12.1     0         0      6327       41163
+R13    2026-12-22  b392c93  tile     detail place  -34.2     -570.4      -8.6      n/a       n/a    5939       37921
+R14    2026-12-22  b392c93  tile     final         +26.4     0.0         +10.1     0         0      6051       38673
+R15    2026-12-22  b392c93  cluster  detail place  -137.3    -18885.1    -0.9      n/a       n/a    120749     54271
+R16    2026-12-22  b392c93  cluster  final         +28.8     0.0         +14.8     0         0      122021     67212
+R17    2026-12-22  28f44b1  tile     detail place  -30.5     -295.5      -8.5      n/a       n/a    5993       38513
+R18    2026-12-22  28f44b1  tile     final         +28.0     0.0         +10.1     0         0      6143       39581
+R19    2026-12-22  28f44b1  cluster  detail place  -113.7    -3995.2     -1.0      n/a       n/a    122267     59505
+R20    2026-12-22  28f44b1  cluster  final         +6.2      0.0         +12.7     0         0      123333     71476
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -44,4 +52,8 @@ R07 to R10    the same flow on a later revision of the tile RTL (7786 flops),
               with the outline 101.20 x 121.50 um and the die 440.2 um
 R11, R12      ``r02_tile_first_layout.rst`` section 4: port buffers added, and
               the tile's sign-off timing
+R13 to R16    ``r05_cluster_first_layout.rst`` section 5: chains ordered by
+              clock gate, and the cluster's sign-off timing
+R17 to R20    ``r05_cluster_first_layout.rst`` section 6: SRAM clocks through
+              buffers of their own
 ============  ==================================================================
