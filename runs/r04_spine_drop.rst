@@ -39,7 +39,10 @@ the second run on the 431 um die were also given 1 um of spacing, as
 the rules ask of straps over 1 um wide, which moved the VSS figure.
 
 On the 440 um die of R09 the same grid gave 8.6 mV (1.37%) on VDD and
-7.5 mV (1.19%) on VSS. The standard cells of the spine and the tiles add
+7.5 mV (1.19%) on VSS, and on the 435 um die of R19 7.7 mV (1.22%) and
+8.0 mV (1.27%). Three lines of feed points along each strap, in place of
+one, left the figure unchanged, since the 5 um M9 strap spreads the
+current by itself. The standard cells of the spine and the tiles add
 to these figures, so
 about 0.6 to 0.9% of the top's share is left for them. The figures are
 estimates, since they rest on the stated SRAM power, and sign-off's ir
