@@ -162,7 +162,9 @@ $(foreach n,$(TILE_LANES),$(eval $(call lanes_rules,$(n))))
 # Tile views
 # ----------------------------------------------------------------------
 
-# Abstract and timing models of the routed tile, one corner a session
+# Abstract and timing models of the routed tile, one corner a session.
+# The models are written with scan_en free, so that they hold the scan
+# arcs too; the top's own case analysis picks the mode.
 TILE_VIEW_SOURCE := final
 TILE_VIEWS       := $(FLOW_BUILD)/torp_tile/views
 VIEW_CORNERS     := slow typical fast
@@ -172,7 +174,7 @@ $(TILE_VIEWS)/views.hash: $(FLOW_BUILD)/torp_tile/$(TILE_VIEW_SOURCE).odb FORCE
 
 $(TILE_VIEWS)/torp_tile.lef: $(TILE_VIEWS)/views.hash
 	@mkdir -p $(TILE_VIEWS) $(FLOW_BUILD)/torp_tile/logs
-	@sed '/set_driving_cell/d' $(torp_tile.SDC) > $(TILE_VIEWS)/torp_tile_views.sdc
+	@sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $(torp_tile.SDC) > $(TILE_VIEWS)/torp_tile_views.sdc
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "== torp_tile views $$corner"; \
 	  $(call flow_env,torp_tile,views) STAGE=views CORNERS=$$corner VIEWS=$(TILE_VIEWS) CLOCK_TREE_BUILT=1 \
