@@ -129,5 +129,23 @@ setup and 12.5 ps of hold slack:
     PASS  clocks       22 of 22 items passed, 847 s
     PASS  slack        42 of 42 items passed, 220 s
 
+7 Views with scan arcs
+----------------------
+
+The tile's timing models are now written with scan_en free, so that
+they hold the scan arcs as well, and the top's case analysis picks the
+mode (R21 to R24). The spine RTL had changed meanwhile (10,153 top flops
+against 8516, chains of 1680), and the routed cluster missed by 6.6 ps
+(TNS -19.5 ps) on the accumulator retire path, SRAM to SRAM in one
+cycle:
+
+    u_acc_sram.u_macro/clk -> rd_out[64]          240 ps (10% derate)
+    u_coalescer.u_retire_adder, 11 cells           364 ps
+    fanout of the adder's bit 80, 7 buffers        157 ps
+    3 hold buffers, write mux -> wd_in[80]          95 ps
+
+The read, add and write of a retire share one SRAM cycle here, so a
+register on the read data or after the adder is the cheaper cure.
+
 Not run: the other sign-off groups of the cluster, and flat timing
 across the hierarchy.

@@ -37,6 +37,10 @@ R17    2026-12-22  28f44b1  tile     detail place  -30.5     -295.5      -8.5   
 R18    2026-12-22  28f44b1  tile     final         +28.0     0.0         +10.1     0         0      6143       39581
 R19    2026-12-22  28f44b1  cluster  detail place  -113.7    -3995.2     -1.0      n/a       n/a    122267     59505
 R20    2026-12-22  28f44b1  cluster  final         +6.2      0.0         +12.7     0         0      123333     71476
+R21    2026-12-22  ad693ff  tile     detail place  -27.8     -501.8      -8.5      n/a       n/a    6034       39636
+R22    2026-12-22  ad693ff  tile     final         +18.9     0.0         +11.7     0         0      6190       40920
+R23    2026-12-22  ad693ff  cluster  detail place  -118.8    -8036.1     -0.9      n/a       n/a    123190     59257
+R24    2026-12-22  ad693ff  cluster  final         -6.6      -19.5       +14.1     0         0      124432     72729
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -56,4 +60,6 @@ R13 to R16    ``r05_cluster_first_layout.rst`` section 5: chains ordered by
               clock gate, and the cluster's sign-off timing
 R17 to R20    ``r05_cluster_first_layout.rst`` section 6: SRAM clocks through
               buffers of their own
+R21 to R24    ``r05_cluster_first_layout.rst`` section 7: tile views with scan
+              arcs, on a later revision of the spine RTL
 ============  ==================================================================
