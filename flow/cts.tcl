@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own,
 # clocked well before the flops that talk to them. Each SRAM's clock pin
 # is taken off and later joined to the leaf of the nearest flop that
-# shared its clock net.
+# was on its clock net.
 set hung {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
