@@ -110,7 +110,7 @@ slew at register clock pins at the typical corner:
 
 The tree builder now aims its sinks at 75 ps of slew at the slow
 corner. The next run still failed the same 56 pins, now at 126.8 ps on
-``u_spine.u_bist.expect_value``: they were the flops that shared a leaf
+``u_spine.u_bist.expect_value``: they were the flops on a leaf
 with an SRAM clock pin, which the SRAM's load slowed.
 
 6 SRAM clock buffers
