@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 # SRAM clocks off the tree
 # The tree builder would give the SRAMs a macro tree of their own,
 # clocked well before the flops that talk to them. Each SRAM's clock pin
-# is taken off and later joined to the leaf of the nearest flop that
-# was on its clock net.
+# is taken off here and joined below to the tree of the nearest flop
+# that was on its clock net.
 set hung {}
 foreach inst [$block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
