@@ -779,8 +779,11 @@ the word. A rising start bit requests a run, which is carried out under
 the drain rule. A fail flag is set for each macro that reads a wrong
 word. The SRAMs hold zero after a run. The mode is unchanged.
 
-A run takes 2,560 cycles. The fail flags clear when a run starts, and
-the done bit and flags hold until the next start or a core reset. The
+A run takes 2,562 cycles. The banks register each step, so the last
+two cycles wait for the compare of the final read, and the fail flags
+are complete when the done bit rises. The fail flags clear when a run
+starts, and the done bit and flags hold until the next start or a core
+reset. The
 accumulator clear after a core reset (section 2.1) is the controller's
 first element, on the eight accumulator SRAMs alone.
 
