@@ -14,6 +14,7 @@ all: ci
 -include flow/flow.mk
 -include protocol/protocol.mk
 -include tests/tests.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration

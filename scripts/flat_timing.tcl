@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl    Flat timing of the cluster with its tiles
+# ----------------------------------------------------------------------
+
+set corner     $::env(CORNER)
+set mode       $::env(MODE)
+set report     $::env(REPORT)
+set skew_limit $::env(SKEW_LIMIT_PS)
+
+set lines    {}
+set failures 0
+proc verdict {ok rule text} {
+    global failures lines
+    set line [format "%s %-18s %s" [expr {$ok ? "PASS" : "FAIL"}] $rule $text]
+    puts $line
+    lappend lines $line
+    if {!$ok} { incr failures }
+}
+proc finish {} {
+    global failures lines report
+    set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+foreach file [concat $::env(TILE_NETLIST) $::env(TOP_NETLIST) $::env(TILE_SPEF) $::env(TOP_SPEF) $::env(SDC)] {
+    if {![file readable $file]} {
+        verdict 0 inputs "cannot read $file"
+        finish
+    }
+}
+
+# One corner a session: with several loaded, generated clocks and block
+# views take the slow corner's latency at the fast one.
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design torp_cluster
+
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == torp_tile" *] {get_full_name $cell}]]
+set tile_cells 0
+foreach tile $tiles { incr tile_cells [llength [get_cells $tile/*]] }
+verdict [expr {[llength $tiles] == 8 && $tile_cells > 0}] hierarchy \
+    "[llength $tiles] tiles linked, [expr {[llength $tiles] ? $tile_cells / [llength $tiles] : 0}] instances each"
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles { read_spef -path $tile $::env(TILE_SPEF) }
+
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    verdict 0 parasitics "no annotation summary in the parasitic report"
+    finish
+}
+verdict [expr {$unannotated == 0}] parasitics "$unannotated drivers without parasitics"
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# ----------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------
+
+set detail [file rootname $report]
+if {$corner eq "slow"} {
+    set slack [worst_slack -max]
+    set tns   [total_negative_slack -max]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $detail.setup.rpt
+    verdict [expr {$slack >= 0}] setup [format "WNS %.1f ps, TNS %.1f ps at %s in %s mode" $slack $tns $corner $mode]
+} else {
+    set slack [worst_slack -min]
+    set tns   [total_negative_slack -min]
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $detail.hold.rpt
+    verdict [expr {$slack >= 0}] hold [format "WNS %.1f ps, TNS %.1f ps at %s in %s mode" $slack $tns $corner $mode]
+}
+
+# Paths across the tile boundary, each direction
+report_checks -through [get_pins [lmap tile $tiles {format "%s/*" $tile}] -filter "direction == input"] \
+    -path_delay min_max -group_path_count 8 -format full_clock_expanded > $detail.into_tiles.rpt
+report_checks -through [get_pins [lmap tile $tiles {format "%s/*" $tile}] -filter "direction == output"] \
+    -path_delay min_max -group_path_count 8 -format full_clock_expanded > $detail.from_tiles.rpt
+
+# ----------------------------------------------------------------------
+# Clock skew through the hierarchy
+# ----------------------------------------------------------------------
+
+# Skew of every register pair that has a path, tile registers included
+foreach check {setup hold} {
+    with_output_to_variable text { report_clock_skew -$check -clocks clk_core -digits 1 }
+    set value ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+\S+\s*$} $line -> number]} { set value $number }
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line -> a b skew]} { set value $skew }
+    }
+    set file [open $detail.skew_$check.rpt w]
+    puts $file $text
+    close $file
+    if {$value eq ""} {
+        verdict 0 skew_$check "no skew figure in the clock skew report"
+    } else {
+        verdict [expr {abs($value) <= $skew_limit}] skew_$check \
+            [format "clk_core %.1f ps against %s ps at %s in %s mode" $value $skew_limit $corner $mode]
+    }
+}
+
+finish
