@@ -15,6 +15,7 @@ all: ci
 -include protocol/protocol.mk
 -include tests/tests.mk
 -include scripts/checks.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
