@@ -733,8 +733,9 @@ SRAM port, and data beyond two rows and values 0 and 1. The models rank
 refused tiles in the order of refusal. The bank units use the windowed
 rule of section 7.4 instead, because at eight tiles and four entries a
 strict refusal order left four tiles flagged and halved the grant rate.
-The windowed rule is held by an assertion in the RTL and by the
-testbench, not by the models.
+The windowed rule is held by an assertion in the bank units. Grants are
+not visible at the cluster ports, so neither the testbench nor the
+models hold it.
 
 8 Test
 ======
