@@ -800,24 +800,13 @@ listed below with their outcome.
    * - Reset in mid-transfer
      - Per domain, as in section 10.
 
-12 Cases not yet defined
-========================
+12 Cases settled late
+=====================
 
-The following cases are not defined by the specification, so a
-testbench must not rely on their outcome:
-
-* a register access to a read-only register (write) or to ``TABLE`` or
-  ``TABLE_ALL`` (read), and the value of unused register bits
-* ``MODE`` values 5 to 7 and ``R_CODE`` = 0
-* a host ``TABLE`` write to table addresses 0x80 to 0x83, which would
-  leave a tile's copy different from the register
-* whether a core-domain access held by a core reset also waits for the
-  accumulator clear
-* whether the image port counts as idle in unload mode while
-  ``img_out_valid`` is 1 and the host does not take the beat
-* events and register writes while BIST runs, and a 1687 start bit still
-  at 1 when a core reset ends
-* a tile disabled through 1687 while a descriptor waits at its port or
-  sits in the event input register with no other tile enabled
-* the value captured into a SIB bit, and the ``tck`` edge on which
-  ``ijtag_so`` changes
+Cases that earlier drafts left open (writes to read-only registers,
+reads of the table windows, unused bits, ``MODE`` values 5 to 7,
+``R_CODE`` of 0, table addresses above 0x3F, held accesses across a
+core reset, unload beats left on offer, traffic during BIST, a start
+bit high at the end of a core reset, tiles disabled through the 1687
+network, SIB capture and the ``tck`` edges) are defined in section 7.9
+of the specification. A testbench follows those rules.

@@ -312,18 +312,29 @@ stored word on a write and drive X on the read data with ``ce_in`` low.
 
 * Event setup finds the major axis, computes S_u and S_v with a serial
   divider and L with a serial square root, and the TOF terms. Setup of
-  the next tube overlaps the walk of the current one, so a tile holds up
-  to two tubes.
+  the next tube overlaps the walk of the current one. The port register
+  holds one more descriptor, and words of up to four tubes (four tube
+  tags) can be queued or in flight at once.
 * The window walker steps along m through the walked planes inside the
   TOF window, and in each plane visits the words that hold a voxel
-  inside the lateral window. When x is the major axis it steps one word
+  inside the lateral window. For y- and z-major tubes the planes are
+  visited in the order i, i+4, i+1, i+5 and so on, which spreads
+  consecutive words over the banks. When x is the major axis it steps one word
   column (four planes) per visit and forms each slot's offsets and mask
   at its own plane, so every voxel is weighed once. It emits at most one
   word a cycle, with a four-bit mask and each slot's iu, iv and g. Words
   with an empty mask are not emitted.
 * Weight lanes (``LANES`` = 4) form w for each slot from K and G ahead of
-  the bank queues. In back-projection they also form c.
-* Eight bank queues hold the words waiting for their bank's slot.
+  the bank pool. In back-projection they also form c. ``LANES`` is 4,
+  one lane per voxel slot. Three lanes could issue at most 0.75 words a
+  cycle (24 slots for the cluster, below the goal of 27), and a fifth
+  lane would have no voxel, so both are refused by an assertion.
+* A pool of 18 entries holds the words waiting for their bank's slot.
+  In each cycle the lowest-numbered entry of the owned bank is issued.
+  Words of one bank may leave in any order, since neither the integral
+  nor the sums depend on it. The pool size is the smallest that holds
+  the forward goal with margin (16 entries gave 27.7 slots a cycle in
+  the sustained run, 18 give 28.5).
 * The forward path multiplies each returned voxel by its weight, sums
   the four products in a reduction tree and accumulates the tube in a
   48-bit register.
