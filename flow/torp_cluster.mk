@@ -35,7 +35,8 @@ torp_cluster.STRAP_PITCH     := 8.64
 torp_cluster.TAP_DISTANCE    := 25
 
 # Scan
-torp_cluster.SCAN_CHAINS     := clk_core 6 clk_cfg 1
+torp_cluster.CORE_CHAINS     := $(shell sed -nE 's/.*SCAN_TOP_CORE_CHAINS *= *([0-9]+).*/\1/p' rtl/torp_pkg.sv)
+torp_cluster.SCAN_CHAINS     := clk_core $(torp_cluster.CORE_CHAINS) clk_cfg 1
 torp_cluster.SCAN_FIRST_CHAIN := 32
 torp_cluster.SCAN_EXCLUDE    := u_ijtag*
 

@@ -14,8 +14,10 @@ torp_tile.BLACKBOX        :=
 torp_tile.KEEP_MIN_SIZE   := 200
 
 # Floorplan
+# Routing grew the cells 6.3% over the scan netlist (R22), below the
+# plan's lowest 8%, so the outline allows for 8%.
 torp_tile.UTILIZATION     := 0.58
-torp_tile.GROWTH          := 0.16
+torp_tile.GROWTH          := 0.08
 torp_tile.ASPECT          := 1.2
 torp_tile.CORE_MARGIN     := 1.08
 torp_tile.DIE_WIDTH       :=

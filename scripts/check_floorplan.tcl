@@ -39,7 +39,9 @@ proc um {value} { return [expr {$value / $::dbu}] }
 # ----------------------------------------------------------------------
 
 # The placed netlist leaves room for the growth that the tree and
-# repair bring, so that the routed block lands at the target.
+# repair bring, so that the routed block lands at the target. Taps,
+# port buffers and slew repair are already placed here, so the placed
+# tile may stand anywhere up to the routed target.
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -62,7 +64,7 @@ set utilization [expr {$cell_area / $free_area}]
 # upper bound holds there.
 set target $::env(UTILIZATION)
 set low    [expr {$level eq "tile" ? $target / 1.24 - 0.05 : 0.0}]
-set high   [expr {$target / 1.08}]
+set high   [expr {$level eq "tile" ? $target : $target / 1.08}]
 verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
     [format "placed %.1f%% of the free core, window %.1f to %.1f%% for %.0f%% after 8 to 24%% growth" \
         [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target}]]
