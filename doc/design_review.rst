@@ -17,8 +17,9 @@ boundaries, and the design's own hazards followed cycle by cycle. Each
 finding below comes with the case that fails, and the fix now stands in
 the specification. No requirement was eased.
 
-The last column names the testbench run or flow run that is to cover
-each finding. These runs are planned and have not been run yet.
+The last column names the run first planned for each finding. The
+runs that now cover each finding are listed in section 3, which
+supersedes that column where the two differ.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ each finding. These runs are planned and have not been run yet.
      - failing case
      - severity
      - fix
-     - test or run (planned)
+     - run first planned
    * - R1
      - The root clock gates are closed during core reset, so the tiles'
        synchronous resets never see a clock edge. A tile reset in
@@ -173,7 +174,7 @@ below.
      - failing case
      - severity
      - fix
-     - test or run (planned)
+     - run first planned
    * - R16
      - A mode change during back-projection deadlocks. The drain
        withheld grants, so tiles with queued contributions could never
@@ -215,3 +216,47 @@ below.
        descriptor finishes first. ``evt_ready`` is low while no tile is
        enabled.
      - registers
+
+3 Coverage as run
+=================
+
+The table below gives the runs that cover each finding. The testbench
+runs (``+test=NAME`` of ``tb/torp_cluster_tb.sv``) passed, all eleven,
+in the sign-off bench check at commit 7e9245a and later. Layout runs are
+those of ``runs/table.rst``.
+
+======  ===============================================================
+item    covered by
+======  ===============================================================
+R1      reset_core (core reset alone with tubes in flight, event in the
+        first cycle after release), four-state reset check (own script)
+R2      forward_basic, back_basic (tubes along x, y, z and diagonals),
+        forward_sustained (cycles by major axis)
+R3      forward_sustained and workload FIGURE lines, goals in the limits
+R4      back_basic (unload, then a second unload reading zero),
+        ijtag_bist (BIST passing on good macros)
+R5      drain (mode change and BIST start under forward and back traffic)
+R6      saturation (4,100 maximum contributions, OVERFLOW flags, W1C)
+R7      synthesis cell counts by unit in runs/r01 and r05 (the top's own
+        cells are 46,519 against 1.5 times the planned 34,000)
+R8      spine drop at floorplan in runs/r04; sign-off ir not yet run
+R9      runs/r01 and specification 6.1 (four lanes kept, three cannot
+        reach 27 slots a cycle, five has no voxel)
+R10     forward_basic, back_basic, drain (R, bin width and scale changed
+        between batches and under traffic)
+R11     bank units' fairness assertion; not visible at the ports, so
+        the testbench cannot hold it (tb/pending)
+R12     forward_basic and registers (tables loaded right after reset
+        with every tile idle)
+R13     forward_basic, back_basic (faces, axis-parallel, zero length,
+        TOF window outside the slab)
+R14     ijtag_bist, reset_config_test; sign-off crossings not yet run
+R15     floorplan and scan check in CI (check-floorplan); routed tile
+        utilization measured at about 53% against 58% (runs/table.rst)
+R16     drain (back to unload with contributions queued)
+R17     forward_basic (line at z = -4.25 voxels within R of layer 0)
+R18     forward_basic (TOF bin from the midpoint on a diagonal)
+R19     reset_core (accumulators zero after a core reset with no unload
+        or BIST first)
+R20     registers (TILE_ENABLE = 0 while events wait)
+======  ===============================================================
