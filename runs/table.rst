@@ -41,6 +41,7 @@ R21    2026-12-22  ad693ff  tile     detail place  -27.8     -501.8      -8.5   
 R22    2026-12-22  ad693ff  tile     final         +18.9     0.0         +11.7     0         0      6190       40920
 R23    2026-12-22  ad693ff  cluster  detail place  -118.8    -8036.1     -0.9      n/a       n/a    123190     59257
 R24    2026-12-22  ad693ff  cluster  final         -6.6      -19.5       +14.1     0         0      124432     72729
+R25    2026-12-22  a4c0c2e  cluster  detail place  -45.9     -205.0      -0.9      n/a       n/a    n/a        n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -60,6 +61,7 @@ R13 to R16    ``r05_cluster_first_layout.rst`` section 5: chains ordered by
               clock gate, and the cluster's sign-off timing
 R17 to R20    ``r05_cluster_first_layout.rst`` section 6: SRAM clocks through
               buffers of their own
+R25           ``r25_spine_registers.rst``: spine inputs registered at each bank
 R21 to R24    ``r05_cluster_first_layout.rst`` section 7: tile views with scan
               arcs, on a later revision of the spine RTL
 ============  ==================================================================
