@@ -8,10 +8,11 @@
 
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
 read_db $::env(POWER_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
+
+# No clock is defined. The analysis gives every pin of a clock network
+# its clock's full rate whatever the activity says, and an idle tile's
+# clock stands still, so every pin takes its rate from the activity.
 
 # ----------------------------------------------------------------------
 # Power of each window and scope
@@ -38,12 +39,19 @@ foreach {window saif} $::env(POWER_SAIFS) {
         set handle [open $report_file]
         set report [read $handle]
         close $handle
+        # Pins that the activity does not reach take a default rate, so
+        # a netlist that differs from the layout shows here
+        regexp -line {^saif\s+(\d+)} $report -> annotated
+        regexp -line {^unannotated\s+(\d+)} $report -> missing
+        if {$missing > 0.01 * ($annotated + $missing)} {
+            error "$scope: $missing of [expr {$annotated + $missing}] pins without activity in $saif"
+        }
         set cells 0.0
         foreach group {Sequential Combinational Clock} {
             set cells [expr {$cells + [group_power $report $group]}]
         }
-        set line [format "%s %s %s %.6e %.6e %.6e" $window $::env(POWER_LEVEL) $scope $cells \
-                      [group_power $report Macro] [group_power $report Total]]
+        set line [format "%s %s %s %.6e %.6e %.6e %d %d" $window $::env(POWER_LEVEL) $scope $cells \
+                      [group_power $report Macro] [group_power $report Total] $annotated $missing]
         puts "POWER $line"
         puts $result $line
     }

@@ -14,7 +14,7 @@ def main():
     rows = []
     for path in sys.argv[2:]:
         for line in open(path):
-            window, level, scope, standard, macro, total = line.split()
+            window, level, scope, standard, macro, total = line.split()[:6]
             cells.setdefault(window, {}).setdefault(level, 0.0)
             cells[window][level] += float(standard)
             rows.append((window, scope, float(standard), float(macro)))

@@ -28,8 +28,10 @@ $(SIMCHECK_CELLS): scripts/sim_cells.py
 # Netlist copies
 # ----------------------------------------------------------------------
 
-# The flow may rewrite its netlists during a run, so each check reads
-# its own copy and records what it ran on: take_netlists,DIR,LEVELS
+# The flow may rewrite its results during a run, so each check reads
+# its own copies and records what it ran on: take_netlists,DIR,LEVELS
+# and take_layouts,DIR,LEVELS, which adds each level's final database
+# and parasitics.
 define take_netlists
 	rm -rf $(1) && mkdir -p $(1)
 	for level in $(2); do \
@@ -39,6 +41,17 @@ define take_netlists
 	  echo "$$level $$source $$(sha256sum < $$source | cut -c1-16) $$(date -r $$source '+%F %T')" >> $(1)/run.txt; \
 	done
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests sim || echo ', tree with local changes')" >> $(1)/run.txt
+endef
+
+define take_layouts
+	for level in $(2); do \
+	  for kind in odb spef; do \
+	    source=$(FLOW_BUILD)/$$level/final.$$kind; \
+	    [ -s $$source ] || { echo "no layout $$source"; exit 1; }; \
+	    cp $$source $(1)/$$level.$$kind; \
+	    echo "$$level $$source $$(date -r $$source '+%F %T')" >> $(1)/run.txt; \
+	  done; \
+	done
 endef
 
 # ----------------------------------------------------------------------
@@ -115,7 +128,7 @@ check-reset-x-netlist: $(SIMCHECK_CELLS)
 # activity of the window and stops at its end. Power is computed on the
 # final layouts of both levels from that activity, and the standard
 # cells' idle power must be at most 15% of the workload's.
-IDLE_DIR          := $(SIMCHECK_BUILD)/idle
+IDLE_DIR          ?= $(SIMCHECK_BUILD)/idle
 IDLE_BENCH        := rtl/torp_pkg.sv model/torp_model.sv tb/torp_cluster_tb.sv
 IDLE_LIMIT        := 0.15
 idle_scopes       := torp_cluster_tb.dut $(foreach t,$(SIMCHECK_TILES),torp_cluster_tb.dut.u_tile$(t))
@@ -125,9 +138,9 @@ figure             = $$(sed -n 's/^FIGURE $(2) //p' $(1) | head -1)
 # Power of one level: idle_power,LEVEL,SCOPES
 define idle_power
 	THREADS=$(SIM_THREADS) POWER_REPORTS=$(IDLE_DIR)/reports POWER_LEVEL=$(1) \
-	  POWER_DB=$(FLOW_BUILD)/$(1)/final.odb POWER_SPEF=$(FLOW_BUILD)/$(1)/final.spef SDC=$($(1).SDC) \
+	  POWER_DB=$(IDLE_DIR)/$(1).odb POWER_SPEF=$(IDLE_DIR)/$(1).spef \
 	  POWER_LIBS="$(TYPICAL_LIBS) $(IDLE_LIBS.$(1))" POWER_SCOPES="$(2)" \
-	  POWER_SAIFS="idle $(IDLE_DIR)/idle.saif workload $(IDLE_DIR)/workload.saif" \
+	  POWER_SAIFS="idle $(IDLE_DIR)/idle_pins.saif workload $(IDLE_DIR)/workload_pins.saif" \
 	  POWER_RESULT=$(IDLE_DIR)/power_$(1).txt \
 	  $(PNR) scripts/activity_power.tcl > $(IDLE_DIR)/power_$(1).log 2>&1 \
 	  || { tail -20 $(IDLE_DIR)/power_$(1).log; exit 1; }
@@ -138,9 +151,7 @@ IDLE_LIBS.torp_cluster := $(SRAM_LIBS) $(TILE_VIEWS)/torp_tile_typical.lib
 
 check-idle: $(SIMCHECK_CELLS)
 	@$(call take_netlists,$(IDLE_DIR),torp_tile torp_cluster)
-	@for level in torp_tile torp_cluster; do \
-	  echo "$$level $(FLOW_BUILD)/$$level/final.odb $$(date -r $(FLOW_BUILD)/$$level/final.odb '+%F %T')" >> $(IDLE_DIR)/run.txt; \
-	done
+	@$(call take_layouts,$(IDLE_DIR),torp_tile torp_cluster)
 	@mkdir -p $(IDLE_DIR)/reports
 	@echo "== torp_cluster idle and workload runs on the final netlists"
 	@( $(call sim_gate,torp_cluster_tb resume_monitor,$(idle_scopes),$(idle_files) tests/resume_monitor.sv, \
@@ -162,6 +173,10 @@ check-idle: $(SIMCHECK_CELLS)
 	      $(IDLE_DIR)/saif_workload.log) ) & \
 	  wait; \
 	  [ -s $(IDLE_DIR)/idle.saif ] && [ -s $(IDLE_DIR)/workload.saif ] || { echo "no activity written"; exit 1; }
+	@for window in idle workload; do \
+	  python3 scripts/saif_pins.py $(IDLE_DIR)/$$window.saif $(IDLE_DIR)/$${window}_pins.saif --scope torp_cluster_tb/dut \
+	    --netlist $(IDLE_DIR)/torp_cluster.v --block torp_tile=$(IDLE_DIR)/torp_tile.v | tail -1 || exit 1; \
+	done
 	@echo "== power of both levels"
 	@$(call idle_power,torp_cluster,torp_cluster_tb/dut)
 	@$(call idle_power,torp_tile,$(foreach t,$(SIMCHECK_TILES),torp_cluster_tb/dut/u_tile$(t)))
@@ -187,7 +202,7 @@ sim-checks-bad: $(SIMCHECK_CELLS)
 	@python3 scripts/damage_netlist.py $(BAD_DIR)/good_tile.v $(BAD_DIR)/torp_tile.v
 	@$(call sim_gate,tile_scan_tb,tile_scan_tb.dut,$(SIMCHECK_CELLS) $(BAD_DIR)/torp_tile.v \
 	  tests/scan_shift_checker.sv tests/tile_scan_tb.sv,+chains=$(BAD_DIR)/chains.txt,$(BAD_DIR)/scan.log); \
-	  status=$$?; grep -hE '^(CHAIN|SCAN)' $(BAD_DIR)/scan.log | grep -v ' PASS$$'; \
+	  status=$$?; grep -hE '^(CHAIN|SCAN)' $(BAD_DIR)/scan.log | grep -E 'FAIL|ERROR'; \
 	  if [ $$status -eq 0 ] || grep -q '^SCAN SHIFT PASS' $(BAD_DIR)/scan.log; then \
 	    echo "scan shift check passed a broken chain"; exit 1; fi
 	@cp $(SIMCHECK_RTL) $(BAD_DIR)/rtl/
