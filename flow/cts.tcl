@@ -40,6 +40,40 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
 
+# Tile root gates
+# The tree balances each root gate's enable flop against the flops
+# inside the tile, so it is clocked about 290 ps after the gate. The
+# flop is moved to the gate's own clock net, and the enable then has
+# the whole cycle to reach the gate.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return "NULL"
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set feeds_block 0
+    foreach iterm [$gated getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set feeds_block 1 }
+    }
+    if {!$feeds_block} continue
+    set driver [driver_of [[$inst findITerm ENA] getNet]]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+        error "no enable flop found for [$inst getName]"
+    }
+    set clock_pin [[$driver getInst] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$inst findITerm CLK] getNet]
+    incr moved
+}
+
 # SRAM clocks on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
 # net ahead of the nearest flop's leaf buffer. Its clock then arrives
@@ -101,8 +135,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
     > $results/reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $results/reports/cts_hold.rpt
 report_clock_skew > $results/reports/cts_skew.rpt
-puts [format "stage cts: %d SRAM clocks hung on the register tree, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-    [expr {[llength $hung] / 2}] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts [format "stage cts: %d SRAM clocks hung on the register tree, %d enable flops on their gate's clock, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [expr {[llength $hung] / 2}] $moved [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 report_tns
 report_design_area
 
