@@ -70,7 +70,7 @@ pins.VARS              := PIN_LAYER PIN_PITCH CHANNEL
 macros.VARS            := MACRO_HALO CHANNEL CORE_MARGIN SPINE_CHANNEL WEST_SHARE
 power_grid.VARS        := STRAP_PITCH TAP_DISTANCE MACRO_HALO
 scan_swap.VARS         := SCAN_EXCLUDE
-global_place.VARS      := PLACE_DENSITY PLACE_SEED
+global_place.VARS      := PLACE_DENSITY PLACE_SEED MACRO_HALO CHANNEL
 scan_stitch.VARS       := SCAN_CHAINS SCAN_FIRST_CHAIN
 detail_place.VARS      := MAX_FANOUT
 cts.VARS               := CTS_MAX_SKEW CTS_MAX_SINK_SLEW HOLD_MARGIN
@@ -137,8 +137,12 @@ check.VARS             := UTILIZATION ASPECT MACRO_HALO SCAN_CHAINS SCAN_FIRST_C
 # Placed design against the floorplan and scan targets
 check-floorplan: check-floorplan-torp_tile
 
+# The top's chains are balanced against the tile's, as its stitching logged them
+torp_cluster.BLOCK_CHAINS = $(shell sed -n 's/^stage scan_stitch: chains //p' $(FLOW_BUILD)/torp_tile/logs/scan_stitch.log 2>/dev/null \
+                              | tr ' ' '\n' | grep ':clk_core:' | cut -d: -f3)
+
 check-floorplan-%: $(FLOW_BUILD)/%/detail_place.odb
-	@$(call flow_env,$*,check) CHECK_DB=$< LIMITS_FILE=signoff/$*.limits.toml \
+	@$(call flow_env,$*,check) CHECK_DB=$< LIMITS_FILE=signoff/$*.limits.toml BLOCK_CHAIN_FLOPS="$($*.BLOCK_CHAINS)" \
 	  CHECK_REPORT=$(FLOW_BUILD)/$*/reports/check_floorplan.rpt \
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_BUILD)/$*/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/$*/logs/check_floorplan.log; exit $$status

@@ -288,11 +288,16 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     if {$clock eq "clk_core"} { set core_lengths [lsort -integer [lrange $chains $first [expr {$first + $count - 1}]]] }
     incr first $count
 }
-if {[llength $core_lengths]} {
+# At the top the tiles' own chains count too, from the tile's stitching
+set block_lengths [expr {[info exists ::env(BLOCK_CHAIN_FLOPS)] ? $::env(BLOCK_CHAIN_FLOPS) : {}}]
+if {$level ne "tile" && ![llength $block_lengths]} {
+    verdict 0 scan_balance "no chain lengths of the tile given"
+} elseif {[llength $core_lengths]} {
+    set core_lengths [lsort -integer [concat $core_lengths $block_lengths]]
     set shortest [lindex $core_lengths 0]
     set longest  [lindex $core_lengths end]
     verdict [expr {$longest > 0 && ($longest - $shortest) <= 0.10 * $longest}] scan_balance \
-        "clk_core chains $shortest to $longest flops"
+        "clk_core chains $shortest to $longest flops, [llength $block_lengths] of them in the tile"
 } else {
     verdict 0 scan_balance "no clk_core chain found"
 }
