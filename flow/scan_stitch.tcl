@@ -38,25 +38,38 @@ proc gate_order {members} {
     return $ordered
 }
 
+# The RTL ties the scan outputs low until stitching, and synthesis may
+# have buffered the tie. Once the port leaves it, the tie and its
+# buffers drive nothing and are removed with their nets.
+proc remove_dangling {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        set inst [$iterm getInst]
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} return
+        }
+        lappend drivers $inst
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs { remove_dangling $input }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+
 proc connect_port {block port net} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} { error "no port $port" }
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    # The RTL ties the scan outputs low until stitching
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-                $iterm disconnect
-                if {![llength [lsearch -all -inline -not [lmap term [$inst getITerms] {$term getNet}] NULL]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-        }
-        if {![llength [$old getITerms]]} { odb::dbNet_destroy $old }
-    }
+    remove_dangling $old
 }
 
 # Chains are numbered from SCAN_FIRST_CHAIN in the order of the plan,
