@@ -12,6 +12,12 @@ buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design
+
+# Wide selects that repair_design only buffered for slew are rebuffered
+# for delay here, so that the placed slack is judged after repair
+estimate_parasitics -placement
+repair_timing -setup
+
 detailed_placement
 optimize_mirroring
 check_placement
