@@ -15,23 +15,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap pitch
-# Straps stand on the borders of the four lane columns and between
-# them, at the pitch that keeps the tile's own drop within its share.
+# Each lane column holds COLUMN_STRAPS pairs of M5 straps, the outer
+# ones half a pitch from its borders, so that no rail runs further to a
+# strap at the core edge than in the middle. With the first strap a whole
+# pitch in, the rails at both edges set the drop (0.59%, against 0.3%).
 set block       [ord::get_db_block]
 set dbu         [$block getDefUnits]
 set core        [$block getCoreArea]
 set core_width  [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set column      [expr {$core_width / 4.0}]
-set per_column  [expr {max(1, round($column / $::env(STRAP_PITCH)))}]
-set pitch_x     [expr {round($column / $per_column / 0.048) * 0.048}]
+set pitch_x     [expr {round($column / $::env(COLUMN_STRAPS) / 0.048) * 0.048}]
 set pitch_y     [expr {round($::env(STRAP_PITCH) / 0.064) * 0.064}]
 
 # Grid, with the M6 straps as the tile's supply pins
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch $pitch_x -offset $pitch_x
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch $pitch_x -offset [expr {round($pitch_x / 2.0 / 0.048) * 0.048}]
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch_y -offset [expr {$pitch_y / 2.0}]
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

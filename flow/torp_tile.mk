@@ -29,6 +29,7 @@ torp_tile.PIN_PITCH       := 0.144
 
 # Power grid
 torp_tile.STRAP_PITCH     := 8.64
+torp_tile.COLUMN_STRAPS   := 4
 torp_tile.TAP_DISTANCE    := 25
 
 # Scan
