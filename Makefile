@@ -21,7 +21,7 @@ all: ci
 # Continuous integration
 # ----------------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench ci-flow
 
@@ -44,7 +44,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory flow-torp_tile-views flow-torp_cluster-final || failed="$$failed layout"; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff finished"
