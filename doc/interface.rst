@@ -556,8 +556,9 @@ with ``ijtag_sel`` and ``ijtag_se`` at 1, and an update one cycle with
 ``ijtag_so``, so the first bit shifted in ends at the ``ijtag_so`` end
 of the path.
 
-After ``ijtag_reset_n`` the path is nine segment-insertion bits (SIB)
-long. From ``ijtag_si`` it runs through the BIST SIB and then the SIBs of
+The network leaves reset at the second rising ``tck`` edge after
+``ijtag_reset_n`` rises, and accesses start after that edge. After the
+reset the path is nine segment-insertion bits (SIB) long. From ``ijtag_si`` it runs through the BIST SIB and then the SIBs of
 tiles 0 to 7. A SIB is opened by shifting 1 into its bit and updating.
 An open SIB inserts its segment between its own bit and the next SIB,
 with segment bit 0 nearest the SIB. Shifting 0 into the bit and updating

@@ -56,7 +56,10 @@ a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 Data registers that are qualified by a valid bit (descriptors, port
 data, entry sums, table entries) have no reset, so no output that they
 drive is used before a valid bit sets. The 1687 network is not scanned
-and uses asynchronously reset flops.
+and uses asynchronously reset flops. Its reset is asserted at once and
+released through a two-flop synchronizer on ``tck``, so the network
+leaves reset at the second rising ``tck`` edge after ``ijtag_reset_n``
+rises.
 
 2.1 Core reset alone
 --------------------
