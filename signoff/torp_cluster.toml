@@ -113,6 +113,51 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# Register fields are at most 16 bits wide (interface 6.2), so a write
+# ignores the upper half of the 32-bit data port
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field lies above bit 15, and writes ignore the upper half"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n", "ijtag_reset_n"]
+reason = "each port reset passes its own domain's reset synchronizer before any other flop"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset.rst_n", "u_core_reset.rst_n[10]"]
+reason = "each side of the register handshake sees the other side's reset state through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.xfer_req", "u_core_regs.xfer_ack", "u_dispatcher.busy", "u_ijtag.bist_start", "u_ijtag.clock_force", "u_ijtag.tile_disable", "u_spine.u_bist.bist_done"]
+reason = "handshake request and acknowledge, tile busy and BIST done, and the 1687 control bits, each a level held until the far side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.xfer_we", "u_cfg_regs.xfer_addr", "u_cfg_regs.xfer_wdata"]
+reason = "held from the request until the acknowledge, and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.xfer_rdata"]
+reason = "held from the acknowledge until the request falls, and taken only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.g_bank[*].u_bank.u_acc_sram.bist_fail", "u_spine.g_bank[*].u_bank.u_image_sram.bist_fail"]
+reason = "the fail flags hold from BIST done until the next start, and the BIST segment captures them only behind the synchronized done"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
