@@ -7,12 +7,18 @@ source flow/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $results/reports/congestion.rpt -allow_congestion
 
-# The spine's scan enable branches came out of routing 5% over the slew
-# limit on extracted wires, so the top repairs slew with a margin on the
-# routed estimate before its timing repair
+# The scan enable tree is constant under the functional case analysis,
+# so its slew is repaired with the case analysis lifted. Its spine
+# branches came out of routing 7% over the limit on extracted wires.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Port paths read up to 17 ps worse in sign-off than here, so the top
+# keeps a setup margin
+repair_timing -setup -hold -setup_margin 20 -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $results/reports/congestion_repaired.rpt -allow_congestion
