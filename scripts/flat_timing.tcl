@@ -55,12 +55,33 @@ verdict [expr {[llength $tiles] == 8 && $tile_cells > 0}] hierarchy \
 read_spef $::env(TOP_SPEF)
 foreach tile $tiles { read_spef -path $tile $::env(TILE_SPEF) }
 
-with_output_to_variable annotation { report_parasitic_annotation }
+# A driver whose net has no load (the unused carry outputs of adders)
+# has no parasitics in the SPEF, and is not counted
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     verdict 0 parasitics "no annotation summary in the parasitic report"
     finish
 }
-verdict [expr {$unannotated == 0}] parasitics "$unannotated drivers without parasitics"
+set listed  0
+set loaded  0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        verdict 0 parasitics "unparsed line in the parasitic report: $name"
+        finish
+    }
+    incr listed
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} { incr loaded }
+}
+if {$listed != $unannotated} {
+    verdict 0 parasitics "$unannotated drivers counted but $listed listed"
+    finish
+}
+verdict [expr {$loaded == 0}] parasitics \
+    "$loaded loaded drivers without parasitics ([expr {$unannotated - $loaded}] without loads left out)"
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -99,13 +120,16 @@ report_checks -through [get_pins [lmap tile $tiles {format "%s/*" $tile}] -filte
 # Clock skew through the hierarchy
 # ----------------------------------------------------------------------
 
-# Skew of every register pair that has a path, tile registers included
+# Skew of every register pair that has a path, tile registers included.
+# The timer's -clocks option fails with an internal error, so every
+# clock is reported and the clk_core section is read.
 foreach check {setup hold} {
-    with_output_to_variable text { report_clock_skew -$check -clocks clk_core -digits 1 }
+    with_output_to_variable text { report_clock_skew -$check -digits 1 }
     set value ""
+    set section ""
     foreach line [split $text \n] {
-        if {[regexp {^\s*(-?[0-9.]+)\s+\S+\s*$} $line -> number]} { set value $number }
-        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$} $line -> a b skew]} { set value $skew }
+        if {[regexp {^Clock (\S+)} $line -> section]} continue
+        if {$section eq "clk_core" && [regexp "^\\s*(-?\[0-9.\]+)\\s+$check skew" $line -> number]} { set value $number }
     }
     set file [open $detail.skew_$check.rpt w]
     puts $file $text
