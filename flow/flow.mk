@@ -229,3 +229,20 @@ signoff/torp_cluster_bumps.toml: $(FLOW_BUILD)/torp_cluster/power_grid.odb scrip
 
 .PHONY: bump-sources
 bump-sources: signoff/torp_cluster_bumps.toml
+
+# ----------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------
+
+# Committed under doc/images; RESOLUTION is in um per pixel
+torp_tile.PICTURE_RESOLUTION    := 0.25
+torp_cluster.PICTURE_RESOLUTION := 0.9
+
+doc/images/%.png: $(FLOW_BUILD)/%/final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_BUILD)/$*/final.def PICTURE=$@ \
+	  RESOLUTION=$($*.PICTURE_RESOLUTION) EXTRA_LEFS="$(filter %torp_tile.lef,$($*.MACRO_LEFS))" \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$*/logs/picture.log; exit 1; }
+
+.PHONY: pictures
+pictures: doc/images/torp_tile.png doc/images/torp_cluster.png
