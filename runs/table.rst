@@ -42,6 +42,12 @@ R22    2026-12-22  ad693ff  tile     final         +18.9     0.0         +11.7  
 R23    2026-12-22  ad693ff  cluster  detail place  -118.8    -8036.1     -0.9      n/a       n/a    123190     59257
 R24    2026-12-22  ad693ff  cluster  final         -6.6      -19.5       +14.1     0         0      124432     72729
 R25    2026-12-22  a4c0c2e  cluster  detail place  -45.9     -205.0      -0.9      n/a       n/a    n/a        n/a
+R26    2026-12-22  0b1b868  tile     detail place  +15.5     0.0         -8.3      n/a       n/a    5783       37245
+R27    2026-12-22  0b1b868  tile     final         +16.6     0.0         +13.6     0         0      5919       38491
+R28    2026-12-22  d8fdf1a  cluster  detail place  -94.9     -8506.6     +5.1      n/a       n/a    113111     58354
+R29    2026-12-22  d8fdf1a  cluster  final         +1.7      0.0         +10.8     0         0      115421     80019
+R30    2026-12-22  63d21cb  cluster  detail place  -396.6    -11235.0    +5.8      n/a       n/a    113106     58451
+R31    2026-12-22  63d21cb  cluster  final         +8.2      0.0         +10.2     0         0      115748     87134
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -64,4 +70,8 @@ R17 to R20    ``r05_cluster_first_layout.rst`` section 6: SRAM clocks through
 R25           ``r25_spine_registers.rst``: spine inputs registered at each bank
 R21 to R24    ``r05_cluster_first_layout.rst`` section 7: tile views with scan
               arcs, on a later revision of the spine RTL
+R26, R27      ``r26_tile_signoff.rst``: first full sign-off of the tile, and
+              the fixes that took it to SIGNOFF PASS
+R28 to R31    ``r28_cluster_signoff.rst``: first full sign-off of the
+              cluster
 ============  ==================================================================
