@@ -122,18 +122,19 @@ report_checks -through [get_pins [lmap tile $tiles {format "%s/*" $tile}] -filte
 
 # Skew of every register pair that has a path, tile registers included.
 # The timer's -clocks option fails with an internal error, so every
-# clock is reported and the clk_core section is read.
+# clock is reported, to a file since the report bypasses a redirect to
+# a variable, and the clk_core section is read.
 foreach check {setup hold} {
-    with_output_to_variable text { report_clock_skew -$check -digits 1 }
+    report_clock_skew -$check -digits 1 > $detail.skew_$check.rpt
+    set file [open $detail.skew_$check.rpt]
+    set text [read $file]
+    close $file
     set value ""
     set section ""
     foreach line [split $text \n] {
         if {[regexp {^Clock (\S+)} $line -> section]} continue
         if {$section eq "clk_core" && [regexp "^\\s*(-?\[0-9.\]+)\\s+$check skew" $line -> number]} { set value $number }
     }
-    set file [open $detail.skew_$check.rpt w]
-    puts $file $text
-    close $file
     if {$value eq ""} {
         verdict 0 skew_$check "no skew figure in the clock skew report"
     } else {
