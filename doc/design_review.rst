@@ -222,7 +222,8 @@ below.
 
 The table below gives the runs that cover each finding. The testbench
 runs (``+test=NAME`` of ``tb/torp_cluster_tb.sv``) passed, all eleven,
-in the sign-off bench check at commit 7e9245a and later. Layout runs are
+in the sign-off bench check at commit 7e9245a and later, and in the
+full sign-off runs of R27 and R31. Layout runs are
 those of ``runs/table.rst``.
 
 ======  ===============================================================
@@ -239,20 +240,24 @@ R5      drain (mode change and BIST start under forward and back traffic)
 R6      saturation (4,100 maximum contributions, OVERFLOW flags, W1C)
 R7      synthesis cell counts by unit in runs/r01 and r05 (the top's own
         cells are 46,519 against 1.5 times the planned 34,000)
-R8      spine drop at floorplan in runs/r04; sign-off ir not yet run
+R8      spine drop at floorplan in runs/r04; sign-off ir from the bumps,
+        1.57% on VDD and VSS against 2.1% (R31, runs/r28)
 R9      runs/r01 and specification 6.1 (four lanes kept, three cannot
         reach 27 slots a cycle, five has no voxel)
 R10     forward_basic, back_basic, drain (R, bin width and scale changed
         between batches and under traffic)
-R11     bank units' fairness assertion; not visible at the ports, so
-        the testbench cannot hold it (tb/pending)
+R11     bank units' fairness assertion; workload checks that a burst
+        one bank over is accepted at the same cycle offsets; the grant
+        share itself is not visible at the ports (tb/pending)
 R12     forward_basic and registers (tables loaded right after reset
         with every tile idle)
 R13     forward_basic, back_basic (faces, axis-parallel, zero length,
         TOF window outside the slab)
-R14     ijtag_bist, reset_config_test; sign-off crossings not yet run
+R14     ijtag_bist, reset_config_test; sign-off crossings pass with
+        every crossing listed by scheme (R31, runs/r28)
 R15     floorplan and scan check in CI (check-floorplan); routed tile
-        utilization measured at about 53% against 58% (runs/table.rst)
+        utilization 56.7% against 58% within one point (check-utilization
+        on R27), so the outline is still 0.3 points too large
 R16     drain (back to unload with contributions queued)
 R17     forward_basic (line at z = -4.25 voxels within R of layer 0)
 R18     forward_basic (TOF bin from the midpoint on a diagonal)

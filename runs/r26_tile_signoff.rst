@@ -38,7 +38,7 @@ static drop VDD     0.591%                  0.292%
 static drop VSS     0.486%                  0.297%
 gate-level runs     0 of 22                 22 of 22
 cell area           5,856 um2               5,876 um2
-power (TT, workload) 11.26 mW               11.27 mW
+power at TT         11.26 mW                11.27 mW
 verdict             SIGNOFF FAIL            SIGNOFF PASS
 ==================  ======================  ======================
 

@@ -1,4 +1,27 @@
 name,figure,value
+torp_cluster,bench_bp_weights_per_cycle,15.29
+torp_cluster,bench_bp_window_end_ns,10398
+torp_cluster,bench_bp_window_start_ns,2667
+torp_cluster,bench_bp_window_weights_per_cycle,11.13
+torp_cluster,bench_fwd_cycles_per_1000_window_voxels,375.1
+torp_cluster,bench_fwd_weights_per_cycle,28.52
+torp_cluster,bench_fwd_window_weights_per_cycle,21.33
+torp_cluster,bench_idle_end_ns,5704
+torp_cluster,bench_idle_resume_cycles,0
+torp_cluster,bench_idle_start_ns,3802
+torp_cluster,cell_area_um2,11430.7
+torp_cluster,core_area_um2,169227
+torp_cluster,die_area_um2,172800
+torp_cluster,excepted_endpoints,460
+torp_cluster,exceptions,32
+torp_cluster,hold_slack_ns,0.009094
+torp_cluster,max_delays_ns,7.172
+torp_cluster,period_ns,0.937
+torp_cluster,power_mw,231.367
+torp_cluster,setup_slack_ns,0.003953
+torp_cluster,synth_cells,46359
+torp_cluster,timed_endpoints,53412
+torp_cluster,wire_length_um,1.39435e+06
 torp_tile,bench_bp_weights_per_cycle,15.29
 torp_tile,bench_bp_window_end_ns,10398
 torp_tile,bench_bp_window_start_ns,2667

@@ -48,6 +48,7 @@ R28    2026-12-22  d8fdf1a  cluster  detail place  -94.9     -8506.6     +5.1   
 R29    2026-12-22  d8fdf1a  cluster  final         +1.7      0.0         +10.8     0         0      115421     80019
 R30    2026-12-22  63d21cb  cluster  detail place  -396.6    -11235.0    +5.8      n/a       n/a    113106     58451
 R31    2026-12-22  63d21cb  cluster  final         +8.2      0.0         +10.2     0         0      115748     87134
+R32    2026-12-22  4f1a103  cluster  final         +11.9     0.0         +10.4     0         0      115785     87165
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -72,6 +73,6 @@ R21 to R24    ``r05_cluster_first_layout.rst`` section 7: tile views with scan
               arcs, on a later revision of the spine RTL
 R26, R27      ``r26_tile_signoff.rst``: first full sign-off of the tile, and
               the fixes that took it to SIGNOFF PASS
-R28 to R31    ``r28_cluster_signoff.rst``: first full sign-off of the
-              cluster
+R28 to R32    ``r28_cluster_signoff.rst``: first full sign-off of the
+              cluster, and the run that followed it
 ============  ==================================================================
