@@ -248,7 +248,7 @@ R10     forward_basic, back_basic, drain (R, bin width and scale changed
         between batches and under traffic)
 R11     bank units' fairness assertion; workload checks that a burst
         one bank over is accepted at the same cycle offsets; the grant
-        share itself is not visible at the ports (tb/pending)
+        share itself is not visible at the ports (signoff/pending)
 R12     forward_basic and registers (tables loaded right after reset
         with every tile idle)
 R13     forward_basic, back_basic (faces, axis-parallel, zero length,

@@ -101,3 +101,13 @@ run. The R32 report ends::
 
 DRC was not run on R32. Its M9 straps are those of R31, so the M9.W.5
 markers stand, as signoff/pending lists.
+
+4 Rebuild from a clean checkout
+-------------------------------
+
+A fresh clone of commit 57905bd, with an empty build folder, was taken
+through ``make flow-torp_tile-views flow-torp_cluster-final`` at eight
+threads. Every stage gave the slacks of the runs above: the tile placed
+at +15.5 ps and routed at +16.6 ps and +13.6 ps (R26, R27), and the
+cluster routed at +11.9 ps and +10.4 ps (R32). A separate fresh clone
+passed ``.ci/run`` with an empty HOME.
