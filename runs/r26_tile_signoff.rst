@@ -59,3 +59,11 @@ near the middle of the west half. The DRC deck ran on a sample of 36 of
 modules and 19 of 20 in control logic were caught. The three survivors
 are in event setup (divider and square-root steps) and in the walker's
 plane wait.
+
+The tile's run was repeated on the same layout once the testbench had
+gained its checks for surviving mutants (commit 149733e), because the
+cluster's ``levels`` check found the tile's run older than
+``rtl/torp_ijtag_network.sv``. The workload run then drew 11.64 mW
+instead of 11.27 mW, and the VSS drop rose to 0.3026% against 0.3%, at
+the same clock buffer. Every other check passed. The item stands in
+signoff/pending until the M5 straps are widened.
