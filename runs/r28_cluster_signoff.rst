@@ -99,7 +99,9 @@ run. The R32 report ends::
   levels; not applicable: record; not run: coverage, mutants, frozen,
   antenna, drc, rebuilt, faults
 
-DRC was not run on R32. Its M9 straps are those of R31, so the M9.W.5
+The tile's repeated run ended SIGNOFF OPEN, with its VSS drop listed
+(runs/r26), and a run of ``levels`` alone on the cluster then read OPEN,
+listed at the block's level. DRC was not run on R32. Its M9 straps are those of R31, so the M9.W.5
 markers stand, as signoff/pending lists.
 
 4 Rebuild from a clean checkout

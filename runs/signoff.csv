@@ -39,7 +39,7 @@ torp_tile,excepted_endpoints,0
 torp_tile,exceptions,2
 torp_tile,hold_slack_ns,0.013474
 torp_tile,period_ns,0.937
-torp_tile,power_mw,11.2745
+torp_tile,power_mw,11.6443
 torp_tile,setup_slack_ns,0.020545
 torp_tile,synth_cells,35025
 torp_tile,timed_endpoints,29300
