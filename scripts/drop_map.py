@@ -13,14 +13,51 @@ import numpy
 
 GAP = 12
 BAR = 14
+TICK = 4
 MARGIN = 6
 EMPTY = (225, 225, 225)
+INK = (0, 0, 0)
 STOPS = [
     (0.00, (40, 40, 150)),
     (0.35, (40, 170, 200)),
     (0.65, (240, 220, 60)),
     (1.00, (200, 30, 30)),
 ]
+
+
+# Scale figures in a 5 x 7 pixel font, drawn at twice that size
+GLYPH_SCALE = 2
+GLYPHS = {
+    "0": (".###.", "#...#", "#..##", "#.#.#", "##..#", "#...#", ".###."),
+    "1": ("..#..", ".##..", "..#..", "..#..", "..#..", "..#..", ".###."),
+    "2": (".###.", "#...#", "....#", "...#.", "..#..", ".#...", "#####"),
+    "3": ("#####", "...#.", "..#..", "...#.", "....#", "#...#", ".###."),
+    "4": ("...#.", "..##.", ".#.#.", "#..#.", "#####", "...#.", "...#."),
+    "5": ("#####", "#....", "####.", "....#", "....#", "#...#", ".###."),
+    "6": ("..##.", ".#...", "#....", "####.", "#...#", "#...#", ".###."),
+    "7": ("#####", "....#", "...#.", "..#..", ".#...", ".#...", ".#..."),
+    "8": (".###.", "#...#", "#...#", ".###.", "#...#", "#...#", ".###."),
+    "9": (".###.", "#...#", "#...#", ".####", "....#", "...#.", ".##.."),
+    ".": (".....", ".....", ".....", ".....", ".....", ".##..", ".##.."),
+    "m": (".....", ".....", "##.#.", "#.#.#", "#.#.#", "#...#", "#...#"),
+    "V": ("#...#", "#...#", "#...#", "#...#", ".#.#.", ".#.#.", "..#.."),
+    " ": (".....",) * 7,
+}
+TEXT_HEIGHT = 7 * GLYPH_SCALE
+
+
+def draw_text(image, text, x, top, align):
+    """Text in INK with its left, centre or right at x"""
+    advance = 6 * GLYPH_SCALE
+    width = len(text) * advance - GLYPH_SCALE
+    left = {"left": x, "centre": x - width // 2, "right": x + 1 - width}[align]
+    for index, character in enumerate(text):
+        for row, bits in enumerate(GLYPHS[character]):
+            for column, bit in enumerate(bits):
+                if bit == "#":
+                    x0 = left + index * advance + column * GLYPH_SCALE
+                    y0 = top + row * GLYPH_SCALE
+                    image[y0:y0 + GLYPH_SCALE, x0:x0 + GLYPH_SCALE] = INK
 
 
 def read_figures(path):
@@ -113,7 +150,7 @@ def main():
               max(rail[0].max() for rail in rails), max(rail[1].max() for rail in rails))
     panel_width = (args.width - 2 * MARGIN - GAP) // 2
     panel_height = int(round(panel_width * (extent[3] - extent[1]) / (extent[2] - extent[0])))
-    height = 2 * MARGIN + panel_height + GAP + BAR
+    height = 2 * MARGIN + panel_height + GAP + BAR + TICK + 2 + TEXT_HEIGHT
     image = numpy.full((height, args.width, 3), 255.0)
     for index, (xs, ys, drops) in enumerate(rails):
         left = MARGIN + index * (panel_width + GAP)
@@ -124,6 +161,15 @@ def main():
     bar_top = MARGIN + panel_height + GAP
     ramp = numpy.linspace(0.0, 1.0, args.width - 2 * MARGIN)
     image[bar_top:bar_top + BAR, MARGIN:args.width - MARGIN] = colours(ramp)[numpy.newaxis, :, :]
+
+    # Ticks and figures at both ends and the middle
+    tick_top = bar_top + BAR
+    text_top = tick_top + TICK + 2
+    last = args.width - MARGIN - 1
+    middle = MARGIN + round((last - MARGIN) / 2)
+    for x, value, align in [(MARGIN, 0.0, "left"), (middle, top_mv / 2, "centre"), (last, top_mv, "right")]:
+        image[tick_top:tick_top + TICK, x] = INK
+        draw_text(image, "0 mV" if value == 0 else f"{value:.2f} mV", x, text_top, align)
 
     write_png(args.out, image, {
         "Software": "scripts/drop_map.py",
