@@ -32,7 +32,6 @@ KINDS = [
     ("clone", "timing repair logic"),
     ("clkbuf", "clock tree"),
     ("clkinv", "clock tree"),
-    ("sram_clock_buffer", "clock tree"),
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("wire", "router repair"),
