@@ -35,9 +35,10 @@ ci-bench:
 # ----------------------------------------------------------------------
 
 # Builds the tile to GDS with its views, signs the tile off while the
-# cluster is built, then signs off the cluster, whose levels check reads
-# the tile's run, and runs the project's own checks. Every step runs,
-# and the target fails when any of them fails.
+# cluster is built, then signs off the cluster while the project's own
+# checks run on the same layouts, since the netlist simulations of the
+# checks take over an hour. The cluster's levels check reads the tile's
+# run. Every step runs, and the target fails when any of them fails.
 SIGNOFF_CORES ?= 4
 
 signoff:
@@ -46,10 +47,11 @@ signoff:
 	signoff run signoff/torp_tile.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/torp_tile \
 	  > $(BUILD)/signoff_torp_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory flow-torp_cluster-final || failed="$$failed cluster-layout"; \
+	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	wait $$tile || failed="$$failed torp_tile"; cat $(BUILD)/signoff_torp_tile.log; \
 	signoff run signoff/torp_cluster.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/torp_cluster \
 	  || failed="$$failed torp_cluster"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	wait $$checks || failed="$$failed checks"; cat $(BUILD)/checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff finished"
 
 clean:
