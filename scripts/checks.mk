@@ -18,9 +18,12 @@ BAD_CHECKS     += check-flat-timing-bad check-slvt-bad check-utilization-bad gri
 .PHONY: checks checks-bad drop-maps $(PROJECT_CHECKS) $(BAD_CHECKS)
 
 checks:
-	@failed=""; for target in $(PROJECT_CHECKS); do \
+	@failed=""; mkdir -p $(CHECKS_BUILD); \
+	$(MAKE) --no-print-directory check-flat-timing > $(CHECKS_BUILD)/flat_timing.log 2>&1 & flat=$$!; \
+	for target in $(filter-out check-flat-timing,$(PROJECT_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	wait $$flat || failed="$$failed check-flat-timing"; cat $(CHECKS_BUILD)/flat_timing.log; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
 
 checks-bad:
@@ -57,13 +60,15 @@ flat_env = CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) SKEW_LIMIT_PS=$(SKEW_L
            TILE_SPEF=$(3) TOP_SPEF=$(TOP_FINAL)/final.spef \
            SDC=constraints/torp_cluster_$(2).sdc
 
-# Each corner and mode is a session of its own
+# Each corner and mode is a session of its own, and the four run side by
+# side, since each takes about twenty minutes
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)/flat_timing
-	@failed=0; for run in $(FLAT_RUNS); do \
-	  corner=$${run%-*}; mode=$${run#*-}; \
-	  $(MAKE) --no-print-directory flat-timing-$$corner-$$mode || failed=1; \
+	@jobs=""; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$run > $(CHECKS_BUILD)/flat_timing/$$run.out 2>&1 & jobs="$$jobs $$!"; \
 	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	cat $(foreach run,$(FLAT_RUNS),$(CHECKS_BUILD)/flat_timing/$(run).out); \
 	cat $(foreach run,$(FLAT_RUNS),$(CHECKS_BUILD)/flat_timing/$(run).rpt) > $(CHECKS_BUILD)/flat_timing.rpt 2>/dev/null; \
 	exit $$failed
 
