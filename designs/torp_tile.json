@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=registers",
       "+test=reset_core",
+      "+test=reset_core +seed=30",
       "+test=reset_config_test",
       "+test=drain",
       "+test=ijtag_bist",

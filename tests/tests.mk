@@ -8,6 +8,12 @@ BENCH_PERIOD   := 0.937
 BENCH_TESTS    := forward_basic back_basic forward_sustained workload registers reset_core \
                   reset_config_test drain ijtag_bist saturation idle
 
+# Seeds of reset_core that failed at 0.937 ns while the bench dropped an
+# unload beat left on offer only at the mode write's acknowledge (runs/r43).
+# Seed 1 is the plain run. Sign-off runs seed 30 as well.
+BENCH_RESET_SEEDS := 30 42 103 148 164 206 215 235 273 287 298 339 344 355
+BENCH_RUNS        := $(BENCH_TESTS) $(addprefix reset_core/,$(BENCH_RESET_SEEDS))
+
 # The RTL list comes from the design description, so these runs see what sign-off sees
 BENCH_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/torp_cluster.json"))["files"]))' 2>/dev/null)
 BENCH_FILES    := $(BENCH_RTL) sim/fakeram_256x64.v sim/fakeram_256x128.v model/torp_model.sv tb/torp_cluster_tb.sv
@@ -32,15 +38,17 @@ $(BENCH_BUILD)/cluster/Vtorp_cluster_tb: $(BENCH_FILES) $(BENCH_CELLS)
 .PHONY: bench
 bench: $(BENCH_BUILD)/cluster/Vtorp_cluster_tb
 	@failed=0; total=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_BUILD)/cluster/$$test.log; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%/*}; seed=1; \
+	  case $$run in */*) seed=$${run#*/};; esac; \
+	  log=$(BENCH_BUILD)/cluster/$${test}_$$seed.log; \
 	  start=$$(date +%s%N); \
-	  $< +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $< +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
 	  last=$$(grep -v '^- ' $$log | tail -n1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-20s %-5s %6d ms  %s\n' $$test $$verdict $$ms "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  printf '%-20s %4d  %-5s %6d ms  %s\n' $$test $$seed $$verdict $$ms "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "total $$total ms, $$failed failing"; \
 	[ $$failed -eq 0 ]
