@@ -49,9 +49,10 @@ endef
 # ----------------------------------------------------------------------
 
 SKEW_LIMIT_PS  := 100
+SKEW_SEARCH_S  := 1200
 FLAT_RUNS      := slow-func slow-shift fast-func fast-shift
 
-flat_env = CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+flat_env = CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_SEARCH_S=$(SKEW_SEARCH_S) \
            LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIBS)" \
            TILE_NETLIST=$(TILE_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v \
            TILE_SPEF=$(3) TOP_SPEF=$(TOP_FINAL)/final.spef \

@@ -167,33 +167,186 @@ report_checks -through [get_pins [lmap tile $tiles {format "%s/*" $tile}] -filte
     -path_delay min_max -group_path_count 8 -format full_clock_expanded > $detail.from_tiles.rpt
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# A cell of the clk_core tree with an input beside the clock is a gate:
+# the integrated gates at the tile roots and in the spine, and any logic
+# gate on which the timer infers a gating check. Each is listed with the
+# slack of its enable check under the derates and uncertainty above.
+# Gates take no part in the register pairs below.
+set gates {}
+foreach cell [get_fanout -from [get_ports clk_core] -flat -only_cells] {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] < 2} continue
+    set clock_out 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} { set clock_out 1 }
+    }
+    if {!$clock_out} continue
+
+    set checks {}
+    foreach pin $inputs {
+        if {[sta::is_clock $pin]} continue
+        set setup_slack [get_property $pin slack_max]
+        set hold_slack  [get_property $pin slack_min]
+        # An input held constant in this mode (the test enable) has no check
+        if {[catch {expr {abs($setup_slack) < 1e6 && abs($hold_slack) < 1e6}} timed] || !$timed} continue
+        lappend checks [format "%s setup %+.1f ps hold %+.1f ps" [get_name $pin] $setup_slack $hold_slack]
+    }
+    if {![llength $checks]} { set checks [list "no enable check in $mode mode"] }
+    set kind [expr {[get_property $cell is_clock_gate] ? "integrated" : "inferred"}]
+    lappend gates [format "%s (%s, %s) %s" [get_full_name $cell] [get_property $cell ref_name] $kind [join $checks ", "]]
+}
+foreach gate [lsort $gates] { note clock_gate $gate }
+
+# ----------------------------------------------------------------------
 # Clock skew through the hierarchy
 # ----------------------------------------------------------------------
 
-# Skew of every register pair that has a path, tile registers included.
-# The timer counts a clock gate's enable check as a register pair, so a
-# root gate's enable flop and its gate, clocked the tile's insertion
-# delay apart by design, set the figure.
-# The timer's -clocks option fails with an internal error, so every
-# clock is reported, to a file since the report bypasses a redirect to
-# a variable, and the clk_core section is read.
-foreach check {setup hold} {
-    report_clock_skew -$check -digits 1 > $detail.skew_$check.rpt
-    set file [open $detail.skew_$check.rpt]
-    set text [read $file]
-    close $file
-    set value ""
-    set section ""
-    foreach line [split $text \n] {
-        if {[regexp {^Clock (\S+)} $line -> section]} continue
-        if {$section eq "clk_core" && [regexp "^\\s*(-?\[0-9.\]+)\\s+$check skew" $line -> number]} { set value $number }
+# Skew is the difference of clock arrival at the clock pins of two
+# registers joined by a data path, on nominal delays. The derates come
+# off here for the rest of the session, which leaves no reconvergence
+# term, and an arrival holds no uncertainty. Arrivals are taken in the
+# early and the late analysis, which differ by the pins' capacitance
+# ranges, and a pair counts with the larger of its two differences.
+unset_timing_derate
+
+set falling [llength [all_registers -clock_pins -fall_clock clk_core]]
+set level   [llength [all_registers -clock_pins -level_sensitive -clock clk_core]]
+if {$falling || $level} {
+    verdict 0 skew_registers "$falling falling-edge and $level level-sensitive registers on clk_core, which this check does not measure"
+    finish
+}
+
+# Register clock pins of the top, the tiles and the SRAMs
+set skew_start  [clock milliseconds]
+set registers   {}
+set top_count   0
+set tile_count  0
+set macro_count 0
+set tiles_seen  {}
+set unclocked   0
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk_core] {
+    set name  [get_full_name $pin]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {[catch {expr {abs($early) < 1e6 && abs($late) < 1e6}} finite] || !$finite} {
+        incr unclocked
+        continue
     }
-    if {$value eq ""} {
-        verdict 0 skew_$check "no skew figure in the clock skew report"
+    lappend registers $name
+    set clock_arrival(early,$name) $early
+    set clock_arrival(late,$name)  $late
+    set instance [$pin instance]
+    set instance_of($name) $instance
+    set register_of([get_full_name $instance]) $name
+
+    set tile [lindex [split $name /] 0]
+    if {$tile in $tiles} {
+        incr tile_count
+        if {$tile ni $tiles_seen} { lappend tiles_seen $tile }
+    } elseif {[get_property $instance is_memory]} {
+        incr macro_count
     } else {
-        verdict [expr {abs($value) <= $skew_limit}] skew_$check \
-            [format "clk_core %.1f ps against %s ps at %s in %s mode" $value $skew_limit $corner $mode]
+        incr top_count
     }
 }
+verdict [expr {$top_count && $macro_count && [llength $tiles_seen] == [llength $tiles] && !$unclocked}] skew_registers \
+    [format "%d clk_core register clock pins: %d top, %d in %d tiles, %d SRAM, %d not reached by the clock" \
+        [llength $registers] $top_count $tile_count [llength $tiles_seen] $macro_count $unclocked]
+if {![llength $registers]} { finish }
+
+# Spread over every register clock pin
+foreach analysis {late early} {
+    set order [lsort -real -index 1 [lmap name $registers {list $name $clock_arrival($analysis,$name)}]]
+    lassign [lindex $order 0]   earliest($analysis) low($analysis)
+    lassign [lindex $order end] latest($analysis)   high($analysis)
+    note skew_spread [format "%.1f ps over every register in %s arrivals: %s at %.1f ps, %s at %.1f ps" \
+        [expr {$high($analysis) - $low($analysis)}] $analysis \
+        $earliest($analysis) $low($analysis) $latest($analysis) $high($analysis)]
+}
+
+# Worst pair joined by a data path. A register can be in no pair wider
+# than its distance to the earliest or the latest arrival, so registers
+# are searched in decreasing order of that bound, each against the
+# registers of its fan-in and fan-out, until the bound falls to the
+# widest pair found. The pair is exact when the search ends there.
+set ranked {}
+foreach name $registers {
+    set bound 0.0
+    foreach analysis {late early} {
+        set bound [tcl::mathfunc::max $bound \
+            [expr {$high($analysis) - $clock_arrival($analysis,$name)}] [expr {$clock_arrival($analysis,$name) - $low($analysis)}]]
+    }
+    lappend ranked [list $bound $name]
+}
+set ranked [lsort -real -decreasing -index 0 $ranked]
+
+proc compare_pair {launch capture} {
+    global clock_arrival worst
+    foreach analysis {late early} {
+        set difference [expr {abs($clock_arrival($analysis,$capture) - $clock_arrival($analysis,$launch))}]
+        if {$difference > [lindex $worst 0]} { set worst [list $difference $launch $capture $analysis] }
+    }
+}
+
+set worst        {0.0 {} {} late}
+set searched     0
+set pairs        0
+set search_limit [expr {$::env(SKEW_SEARCH_S) * 1000}]
+set timed_out    0
+foreach entry $ranked {
+    lassign $entry bound name
+    if {$bound <= [lindex $worst 0]} break
+    if {[clock milliseconds] - $skew_start > $search_limit} {
+        set timed_out 1
+        break
+    }
+    incr searched
+
+    set inputs {}
+    foreach pin [get_pins -of_objects $instance_of($name) -filter "direction == input"] {
+        if {[get_full_name $pin] ne $name} { lappend inputs $pin }
+    }
+    if {[llength $inputs]} {
+        foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+            set launch [get_full_name $pin]
+            if {[info exists instance_of($launch)]} {
+                compare_pair $launch $name
+                incr pairs
+            }
+        }
+    }
+
+    set outputs [get_pins -of_objects $instance_of($name) -filter "direction == output"]
+    if {[llength $outputs]} {
+        foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+            set cell [get_full_name [$pin instance]]
+            if {[info exists register_of($cell)]} {
+                compare_pair $name $register_of($cell)
+                incr pairs
+            }
+        }
+    }
+}
+set search_time [expr {([clock milliseconds] - $skew_start) / 1000.0}]
+
+lassign $worst difference launch capture analysis
+if {$timed_out} {
+    verdict 0 skew_pair [format "search stopped at %.0f s with %d of %d registers left, the widest pair so far %.1f ps" \
+        $search_time [expr {[llength $registers] - $searched}] [llength $registers] $difference]
+} elseif {$launch eq ""} {
+    verdict 0 skew_pair "no two clk_core registers joined by a data path"
+} else {
+    verdict [expr {$difference <= $skew_limit}] skew_pair \
+        [format "%.1f ps against %s ps at %s in %s mode, %s arrivals: %s at %.1f ps launches to %s at %.1f ps" \
+            $difference $skew_limit $corner $mode $analysis \
+            $launch $clock_arrival($analysis,$launch) $capture $clock_arrival($analysis,$capture)]
+    report_checks -from [get_pins $launch] -to [get_pins -of_objects $instance_of($capture) -filter "direction == input"] \
+        -path_delay min_max -format full_clock_expanded > $detail.skew_pair.rpt
+}
+note skew_search [format "%d of %d registers searched, %d pairs compared, %d clock gates left out, %.0f s" \
+    $searched [llength $registers] $pairs [llength $gates] $search_time]
 
 finish
