@@ -77,8 +77,10 @@ flat-timing-%:
 	then cat $(CHECKS_BUILD)/flat_timing/$*.rpt; \
 	else cat $(CHECKS_BUILD)/flat_timing/$*.rpt 2>/dev/null; tail -5 $(CHECKS_BUILD)/flat_timing/$*.log; exit 1; fi
 
-# The tile's parasitics cut short to their first tenth leave most tile
-# nets without parasitics
+# Two bad inputs: the tile's parasitics cut short to their first tenth,
+# which leaves most tile nets without parasitics, and the whole design
+# with one register's clock made 200 ps late, which must fail on skew
+# and not on another rule.
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	@head -c $$(( $$(stat -c %s $(TILE_FINAL)/final.spef) / 10 )) $(TILE_FINAL)/final.spef \
@@ -86,6 +88,11 @@ check-flat-timing-bad:
 	$(call expect_failure,$(call flat_env,fast,func,$(CHECKS_BUILD)/bad/tile_cut.spef) \
 	  REPORT=$(CHECKS_BUILD)/bad/flat_timing.rpt \
 	  $(TIMER) -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/bad/flat_timing.log 2>&1,$(CHECKS_BUILD)/bad/flat_timing.rpt,check-flat-timing)
+	$(call expect_failure,$(call flat_env,slow,func,$(TILE_FINAL)/final.spef) \
+	  EXTRA_TCL=tests/cases/flat_skew_late.tcl REPORT=$(CHECKS_BUILD)/bad/flat_skew.rpt \
+	  $(TIMER) -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/bad/flat_skew.log 2>&1,$(CHECKS_BUILD)/bad/flat_skew.rpt,check-flat-timing)
+	@grep -q '^FAIL skew_pair' $(CHECKS_BUILD)/bad/flat_skew.rpt || \
+	  { echo "check-flat-timing rejected the late register on another rule than skew"; exit 1; }
 
 # ----------------------------------------------------------------------
 # SLVT share

@@ -135,6 +135,12 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
+# A bad input of the check's own tests adds its annotations here
+if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
+    source $::env(EXTRA_TCL)
+    note extra_tcl "sourced $::env(EXTRA_TCL)"
+}
+
 set referenced [array names ::references]
 verdict [expr {$calls > 0 && [llength $referenced] == $calls}] port_reference \
     "$calls port budget references in the SDC, [llength $referenced] taken from the top's registers"
