@@ -96,4 +96,6 @@ R38, R39      ``r35_clocks_placement.rst``: the cluster's own tree and
 R40 to R42    ``r40_signoff.rst``: ``make signoff`` from a clean checkout
               of 310e118, with the tile's M6 at 4.32 um and the port
               buffers kept
+R45           ``r45_flat_skew.rst``: the flat check's skew over register
+              pairs from nominal clock arrivals, on a rebuild of R40, R42
 ============  ==================================================================
