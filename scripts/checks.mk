@@ -52,9 +52,10 @@ endef
 # ----------------------------------------------------------------------
 
 SKEW_LIMIT_PS  := 100
+SKEW_SEARCH_S  := 1200
 FLAT_RUNS      := slow-func slow-shift fast-func fast-shift
 
-flat_env = CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+flat_env = CORNER=$(1) MODE=$(2) THREADS=$(CHECK_THREADS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_SEARCH_S=$(SKEW_SEARCH_S) \
            LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIBS)" \
            TILE_NETLIST=$(TILE_FINAL)/final.v TOP_NETLIST=$(TOP_FINAL)/final.v \
            TILE_SPEF=$(3) TOP_SPEF=$(TOP_FINAL)/final.spef \
@@ -81,8 +82,10 @@ flat-timing-%:
 	then cat $(CHECKS_BUILD)/flat_timing/$*.rpt; \
 	else cat $(CHECKS_BUILD)/flat_timing/$*.rpt 2>/dev/null; tail -5 $(CHECKS_BUILD)/flat_timing/$*.log; exit 1; fi
 
-# The tile's parasitics cut short to their first tenth leave most tile
-# nets without parasitics
+# Two bad inputs: the tile's parasitics cut short to their first tenth,
+# which leaves most tile nets without parasitics, and the whole design
+# with one register's clock made 200 ps late, which must fail on skew
+# and not on another rule.
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)/bad
 	@head -c $$(( $$(stat -c %s $(TILE_FINAL)/final.spef) / 10 )) $(TILE_FINAL)/final.spef \
@@ -90,6 +93,11 @@ check-flat-timing-bad:
 	$(call expect_failure,$(call flat_env,fast,func,$(CHECKS_BUILD)/bad/tile_cut.spef) \
 	  REPORT=$(CHECKS_BUILD)/bad/flat_timing.rpt \
 	  $(TIMER) -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/bad/flat_timing.log 2>&1,$(CHECKS_BUILD)/bad/flat_timing.rpt,check-flat-timing)
+	$(call expect_failure,$(call flat_env,slow,func,$(TILE_FINAL)/final.spef) \
+	  EXTRA_TCL=tests/cases/flat_skew_late.tcl REPORT=$(CHECKS_BUILD)/bad/flat_skew.rpt \
+	  $(TIMER) -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(CHECKS_BUILD)/bad/flat_skew.log 2>&1,$(CHECKS_BUILD)/bad/flat_skew.rpt,check-flat-timing)
+	@grep -q '^FAIL skew_pair' $(CHECKS_BUILD)/bad/flat_skew.rpt || \
+	  { echo "check-flat-timing rejected the late register on another rule than skew"; exit 1; }
 
 # ----------------------------------------------------------------------
 # SLVT share
