@@ -16,6 +16,7 @@ all: ci
 -include tests/tests.mk
 -include scripts/checks.mk
 -include tests/checks.mk
+-include formal/formal.mk
 -include flow/views.mk
 
 # ----------------------------------------------------------------------
