@@ -7,7 +7,9 @@ FORMAL_JOBS    ?= 3
 FORMAL_CELLS   := tb/ICGx1_ASAP7_75t_R.sv
 FORMAL_MACROS  := sim/fakeram_256x64.v sim/fakeram_256x128.v
 
-.PHONY: formal-fairness formal-fairness-bad
+.PHONY: formal formal-fairness formal-fairness-bad formal-mutants formal-mutants-bad
+
+formal: formal-fairness formal-mutants
 
 # ----------------------------------------------------------------------
 # Grant fairness of the bank unit
@@ -56,3 +58,46 @@ formal-fairness-bad:
 	    echo "fairness proof did not fail without the urgent rule ($$task)"; exit 1; \
 	  fi; \
 	done; echo "fairness proof rejected the bank without the urgent rule, as it must"
+
+# ----------------------------------------------------------------------
+# Surviving mutants of the tile
+# ----------------------------------------------------------------------
+
+# Mutants 3 and 30 come from the tile's draw, 93, 95, 96 and 101 from the
+# cluster's, where each sits in one tile's setup unit. Each is proved
+# equal to the released tile at its ports. The registers listed for a
+# mutant differ between the two tiles and are tied by the invariants of
+# formal/torp_tile_miter.sv.
+MUTANTS          := 003 030 093 095 096 101
+MUTANT_APART_003 := u_setup.quotient_bit_v u_setup.square_v
+MUTANT_APART_030 := u_setup.quotient_bit_u u_setup.square_u
+MUTANT_APART_093 := u_setup.end_m
+MUTANT_APART_095 := u_setup.empty
+MUTANT_APART_096 := u_setup.tube_offset_v u_walker.offset_v
+MUTANT_APART_101 := u_setup.magnitude
+MUTANT_DEPTH     ?= 48
+MUTANT_INDUCTION ?= 4
+
+# Passes only when the bounded run and the induction of every mutant
+# end in PASS
+formal-mutants:
+	@failed=""; \
+	$(foreach number,$(MUTANTS),MUTANT_DEPTH=$(MUTANT_DEPTH) MUTANT_INDUCTION=$(MUTANT_INDUCTION) MUTANT_JOBS=2 \
+	  formal/mutant_proof.sh $(number) $(FORMAL_BUILD)/mutants/$(number) $(MUTANT_APART_$(number)) || failed="$$failed $(number)"; ) \
+	if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi; echo "every mutant proved equal to the released tile"
+
+# Mutant 103 changes when the walker passes a plane outside the window,
+# so its bounded run must find the tiles apart. The counterexample needs
+# a tube through setup and into the walker, about 70 cycles.
+MUTANT_BAD_DEPTH ?= 72
+
+formal-mutants-bad:
+	@MUTANT_DEPTH=$(MUTANT_BAD_DEPTH) MUTANT_INDUCTION=$(MUTANT_INDUCTION) MUTANT_JOBS=2 \
+	  formal/mutant_proof.sh 103 $(FORMAL_BUILD)/mutants/103; \
+	work=$(FORMAL_BUILD)/mutants/103/proof_bmc; \
+	if grep -q '^FAIL' $$work/status 2>/dev/null && [ -s $$work/engine_0/trace.vcd ]; then \
+	  grep -h 'failed assertion' $$work/logfile.txt | sed 's/.*summary: *//'; \
+	  echo "mutant proof found mutant 103 apart from the released tile, as it must"; \
+	else \
+	  echo "mutant proof did not tell mutant 103 from the released tile"; exit 1; \
+	fi
