@@ -300,14 +300,53 @@ that chip integration takes. The faults found are listed below.
      - minor
      - The conversion no longer adds half a step before rounding.
      - forward_basic, back_basic
+   * - R30
+     - The testbench ran ``clk_core`` at 938 ps, not 0.937 ns, and its
+       model dropped an unload beat left on offer only at the mode
+       write's acknowledge, after an event of the new mode had added
+       into it. reset_core failed on 37 of 1,000 seeds at 0.937 ns.
+     - minor
+     - The period is rounded once and timed by the testbench over 1,000
+       edges. The beat is dropped at the write's request. The RTL was
+       right and is unchanged.
+     - reset_core seeds 1 and 30 in sign-off, 14 more in ``make
+       bench`` (runs/r43)
+   * - R31
+     - The flat check read skew from the timer's own report, which
+       counts a clock gate's enable check as a register pair (285.1 ps)
+       and adds uncertainty and a reconvergence term to a real pair
+       70.9 ps apart (149.3 ps).
+     - minor
+     - Skew is taken from nominal clock arrivals at every register
+       clock pin over pairs joined by a data path, with the clock gates
+       listed apart with their enable slack.
+     - check-flat-timing and its late-register bad input (runs/r45)
+   * - R32
+     - In shift mode the timer passes no rising edge through an
+       integrated clock gate whose test enable is held at 1, so the flat
+       check timed only the 3,039 ungated top registers of 68,969.
+     - minor
+     - The flat check holds each gate's test enable at 0 for timing in
+       shift mode, which leaves the gate's clock arc timed.
+     - check-flat-timing, shift mode (runs/r45)
+   * - R33
+     - The grant bound of 7.4 was held only by the bank units' own
+       assertion, and six surviving mutants were called equivalent
+       without a committed proof.
+     - minor
+     - A formal proof of the bound on the bank unit with free request
+       inputs, and a proof of each mutant's equivalence at the tile's
+       ports. Mutant 103 is found apart and stays a survivor.
+     - make formal-fairness, make formal-mutants and their bad inputs
+       (runs/r44)
 
 4 Coverage as run
 =================
 
 The table below gives the runs that cover each finding. The testbench
 runs (``+test=NAME`` of ``tb/torp_cluster_tb.sv``) passed, all eleven,
-in the sign-off bench check at commit 7e9245a and later, and in the
-full sign-off runs of R27 and R31. Layout runs are
+in the sign-off bench check at commit 7e9245a and later, and all twelve
+(reset_core at seed 30 added) in the sign-off runs R46 and R47. Layout runs are
 those of ``runs/table.rst``.
 
 ======  ===============================================================
@@ -331,9 +370,13 @@ R9      runs/r01 and specification 6.1 (four lanes kept, three cannot
         reach 27 slots a cycle, five has no voxel)
 R10     forward_basic, back_basic, drain (R, bin width and scale changed
         between batches and under traffic)
-R11     bank units' fairness assertion; workload checks that a burst
-        one bank over is accepted at the same cycle offsets; the grant
-        share itself is not visible at the ports (signoff/pending)
+R11     formal proof on the bank unit that no tile waits more than two
+        rotations for a grant (``make formal-fairness``, a bounded run
+        of 48 cycles and PDR, runs/r44), which fails without the urgent
+        rule (``make formal-fairness-bad``); the bank units' own
+        assertion; workload checks that a burst one bank over is
+        accepted at the same cycle offsets. The grant share by tile is
+        not visible at the ports.
 R12     forward_basic and registers (tables loaded right after reset
         with every tile idle)
 R13     forward_basic, back_basic (faces, axis-parallel, zero length,
@@ -346,15 +389,21 @@ R16     drain (back to unload with contributions queued)
 R17     forward_basic (line at z = -4.25 voxels within R of layer 0)
 R18     forward_basic (TOF bin from the midpoint on a diagonal)
 R19     reset_core (accumulators zero after a core reset with no unload
-        or BIST first)
+        or BIST first), at seeds 1 and 30 in sign-off and 14 more
+        seeds in ``make bench`` (runs/r43)
 R20     registers (TILE_ENABLE = 0 while events wait)
 R21     sign-off ir of the tile at peak power (runs/r33, runs/r40)
 R22     sign-off drc of the cluster, no M9.W.5 marker (R36, runs/r33)
 R23     cell counts by stage, scripts/cell_growth.py (runs/r34)
 R24     check-views (model against flat timing at every port)
-R25     check-flat-timing and sign-off clocks (runs/r35, runs/r40)
+R25     check-flat-timing over register pairs and sign-off clocks
+        (runs/r35, runs/r45)
 R26     placed slack over five seeds (runs/r35)
 R27     sign-off electrical, port buffers (R42, runs/r40)
 R28     grid-report and check-flat-timing with their bad inputs
 R29     forward_basic, back_basic with the corrected points
+R30     reset_core seeds, the bench's own period check (runs/r43)
+R31     check-flat-timing and check-flat-timing-bad (runs/r45)
+R32     check-flat-timing in shift mode (runs/r45)
+R33     make formal-fairness, make formal-mutants (runs/r44)
 ======  ===============================================================

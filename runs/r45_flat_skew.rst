@@ -153,15 +153,13 @@ to their first tenth), which still fails.
 6 Not met or not checked
 ------------------------
 
-* In shift mode the clock's rising edge does not pass any integrated
-  clock gate. The gate cells' unconditional clock-to-output arc is
-  dropped by the timer once ``scan_en`` at 1 makes their conditional
-  arc true, so only the 3,039 top registers outside every gate are
-  reached, and the skew check fails both shift runs on that count. The
-  slack rules of this check in shift mode cover the same 3,039
-  registers only, which was so before this change as well (their port
-  reference was the mean of 3,039 top registers then too). The clock
-  arrivals themselves do not depend on the mode.
+* In shift mode the clock's rising edge did not pass any integrated
+  clock gate in the runs above. The gate cells' unconditional
+  clock-to-output arc is dropped by the timer once the test enable at 1
+  makes their conditional arc true, so only the 3,039 top registers
+  outside every gate were reached. The slack rules of this check in
+  shift mode covered the same 3,039 registers only, which was so before
+  this change as well. Section 7 gives the fix.
 * The cut parasitics fail with a syntax error in the parasitics reader,
   so that bad input stops the session rather than failing the
   parasitics rule.
@@ -169,3 +167,29 @@ to their first tenth), which still fails.
   limit of 0 s, and was not reached on the cluster.
 * Registers clocked on the falling edge, and latches, fail the check
   as unmeasured. The cluster has none.
+
+7 Shift mode with the gates' test enable held at 0
+---------------------------------------------------
+
+In shift mode the check now holds the test enable (SE) of each of the
+91 integrated clock gates at 0 for timing only, by a case analysis on
+the gate's pin. The gate's enable is then free and its clock arc is
+timed. The gates are open in shift mode either way. A gate cell with
+SE at 1 from a port gave no arrival at its register, and with SE held
+at 0 on its pin gave 15.9 ps, in a one-gate trial. The table gives the
+four runs of ``make signoff`` at 543efa1 (layouts of R46 and R47, the
+same as R40 and R42).
+
+==========  ==========  ===========  =================  ====================  =======
+run         worst pair  spread late  registers reached  gates, worst setup    verdict
+                                                        / hold slack (ps)
+==========  ==========  ===========  =================  ====================  =======
+slow-func   47.0 ps     56.8 ps      68,969 of 68,969   +97.0 / +222.2        PASS
+slow-shift  47.0 ps     56.8 ps      68,969 of 68,969   +9173.6 / +222.2      PASS
+fast-func   30.1 ps     35.7 ps      68,969 of 68,969   +136.2 / +106.6       PASS
+fast-shift  30.1 ps     35.7 ps      68,969 of 68,969   +9362.9 / +106.6      PASS
+==========  ==========  ===========  =================  ====================  =======
+
+Shift-mode setup is +167.2 ps at the slow corner and hold +11.3 ps at
+the fast one, now over every register. The four sessions ran side by
+side in about 15 minutes.

@@ -23,15 +23,15 @@ torp_cluster,synth_cells,46303
 torp_cluster,timed_endpoints,53412
 torp_cluster,wire_length_um,1.4119e+06
 torp_tile,bench_bp_weights_per_cycle,15.44
-torp_tile,bench_bp_window_end_ns,10323
-torp_tile,bench_bp_window_start_ns,2667
+torp_tile,bench_bp_window_end_ns,10318
+torp_tile,bench_bp_window_start_ns,2670
 torp_tile,bench_bp_window_weights_per_cycle,11.23
-torp_tile,bench_fwd_cycles_per_1000_window_voxels,372.2
-torp_tile,bench_fwd_weights_per_cycle,28.75
-torp_tile,bench_fwd_window_weights_per_cycle,21.49
-torp_tile,bench_idle_end_ns,5708
-torp_tile,bench_idle_resume_cycles,0
-torp_tile,bench_idle_start_ns,3806
+torp_tile,bench_fwd_cycles_per_1000_window_voxels,373.6
+torp_tile,bench_fwd_weights_per_cycle,28.64
+torp_tile,bench_fwd_window_weights_per_cycle,21.41
+torp_tile,bench_idle_end_ns,5703
+torp_tile,bench_idle_resume_cycles,-1
+torp_tile,bench_idle_start_ns,3802
 torp_tile,cell_area_um2,5877.5
 torp_tile,core_area_um2,10235.9
 torp_tile,die_area_um2,10679.6
@@ -39,7 +39,7 @@ torp_tile,excepted_endpoints,0
 torp_tile,exceptions,2
 torp_tile,hold_slack_ns,0.013151
 torp_tile,period_ns,0.937
-torp_tile,power_mw,14.7111
+torp_tile,power_mw,15.2337
 torp_tile,setup_slack_ns,0.021761
 torp_tile,synth_cells,35025
 torp_tile,timed_endpoints,29300

@@ -59,6 +59,8 @@ R39    2026-12-23  2df03cd  cluster  final         +37.8     0.0         +11.1  
 R40    2026-12-23  310e118  tile     final         +16.8     0.0         +13.9     0         0      5920       38377
 R41    2026-12-23  310e118  cluster  detail place  +31.9     0.0         +3.7      n/a       n/a    111683     60371
 R42    2026-12-23  310e118  cluster  final         +19.2     0.0         +11.3     0         0      112119     64142
+R46    2026-12-23  543efa1  tile     final         +16.8     0.0         +13.9     0         0      5920       38377
+R47    2026-12-23  543efa1  cluster  final         +19.2     0.0         +11.3     0         0      112119     64142
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -96,6 +98,12 @@ R38, R39      ``r35_clocks_placement.rst``: the cluster's own tree and
 R40 to R42    ``r40_signoff.rst``: ``make signoff`` from a clean checkout
               of 310e118, with the tile's M6 at 4.32 um and the port
               buffers kept
+R43           ``r43_reset_erratum.rst``: the reset_core failures at 0.937 ns,
+              traced to the testbench's bookkeeping (no layout run)
+R44           ``r44_formal.rst``: formal grant bound and the surviving
+              mutants' proofs (no layout run)
 R45           ``r45_flat_skew.rst``: the flat check's skew over register
               pairs from nominal clock arrivals, on a rebuild of R40, R42
+R46, R47      ``r46_release.rst``: ``make signoff`` from a clean checkout
+              of 543efa1 and the release runs of both levels
 ============  ==================================================================
