@@ -93,5 +93,47 @@ with every budgeted port timed (864 ports).
 4 Sign-off of the cluster
 -------------------------
 
-The cluster's recorded and release runs had not finished when this
-record was written.
+The recorded run ended with SIGNOFF PASS (28 checks passed, record
+written). Its figures equal those of R42 but for the bench and power
+figures that the period moved.
+
+.. code-block:: text
+
+   clocks port_skew/func/SS/clk_core 0.026455 ns (at most 0.04685)
+   ir drop/VDD 1.3904 % (at most 2.1), drop/VSS 1.5866 % (at most 2.1)
+   power total 263.6 mW on the run test=workload, mode func, corner TT
+   mutants all 100 %, 30 of 30 caught; control 80 %, 16 of 20 caught
+   SIGNOFF PASS torp_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The release run started a minute after the recorded run, to fit the
+time left, and read runs/signoff.csv at its end. It ended first, so it
+compared with the figures of R42 and failed on one of them. Every other
+check passed under the release bars.
+
+.. code-block:: text
+
+   FAIL  record       24 of 25 items passed, 0 s
+           fail bench_idle_resume_cycles: -1, recorded as 0 (within 0)
+   SIGNOFF FAIL torp_cluster (not signed off): 28 passed; failed: record
+
+Against the figures that R47 recorded, the bench's figure is -1, the
+same as the release run's, but the release run was not repeated, so
+the cluster is not release-signed. A repeat takes about three hours.
+
+==============================  ================  ================
+figure                          R42               R47
+==============================  ================  ================
+setup / hold slack              +40.2 / +11.4 ps  +40.2 / +11.4 ps
+port skew (clk_core, slow)      26.5 ps           26.5 ps
+power at peak (TT)              259.3 mW          263.6 mW
+static drop, VDD / VSS          1.39% / 1.58%     1.39% / 1.59%
+lines / branches covered        99.5% / 98.5%     99.5% / 98.5%
+mutants, all / control          30/30, 16 of 20   30/30, 16 of 20
+==============================  ================  ================
+
+5 Not run
+---------
+
+The cluster's release run against the new record, and a repeat of the
+whole ``make signoff`` after the documents that followed it, which
+change no design, flow, constraint or testbench file.

@@ -1,14 +1,14 @@
 name,figure,value
 torp_cluster,bench_bp_weights_per_cycle,15.44
-torp_cluster,bench_bp_window_end_ns,10323
-torp_cluster,bench_bp_window_start_ns,2667
+torp_cluster,bench_bp_window_end_ns,10318
+torp_cluster,bench_bp_window_start_ns,2670
 torp_cluster,bench_bp_window_weights_per_cycle,11.23
-torp_cluster,bench_fwd_cycles_per_1000_window_voxels,372.2
-torp_cluster,bench_fwd_weights_per_cycle,28.75
-torp_cluster,bench_fwd_window_weights_per_cycle,21.49
-torp_cluster,bench_idle_end_ns,5708
-torp_cluster,bench_idle_resume_cycles,0
-torp_cluster,bench_idle_start_ns,3806
+torp_cluster,bench_fwd_cycles_per_1000_window_voxels,373.6
+torp_cluster,bench_fwd_weights_per_cycle,28.64
+torp_cluster,bench_fwd_window_weights_per_cycle,21.41
+torp_cluster,bench_idle_end_ns,5703
+torp_cluster,bench_idle_resume_cycles,-1
+torp_cluster,bench_idle_start_ns,3802
 torp_cluster,cell_area_um2,9371.78
 torp_cluster,core_area_um2,166484
 torp_cluster,die_area_um2,170028
@@ -17,7 +17,7 @@ torp_cluster,exceptions,32
 torp_cluster,hold_slack_ns,0.011351
 torp_cluster,max_delays_ns,7.172
 torp_cluster,period_ns,0.937
-torp_cluster,power_mw,259.348
+torp_cluster,power_mw,263.626
 torp_cluster,setup_slack_ns,0.040207
 torp_cluster,synth_cells,46303
 torp_cluster,timed_endpoints,53412
