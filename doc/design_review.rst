@@ -370,9 +370,10 @@ R9      runs/r01 and specification 6.1 (four lanes kept, three cannot
         reach 27 slots a cycle, five has no voxel)
 R10     forward_basic, back_basic, drain (R, bin width and scale changed
         between batches and under traffic)
-R11     formal proof on the bank unit that no tile waits more than two
-        rotations for a grant (``make formal-fairness``, a bounded run
-        of 48 cycles and PDR, runs/r44), which fails without the urgent
+R11     formal proof on each of the eight bank units that no tile
+        waits more than two rotations for a grant (``make
+        formal-fairness``, a bounded run of 48 cycles and PDR, runs/r44,
+        runs/r50), which fails without the urgent
         rule (``make formal-fairness-bad``); the bank units' own
         assertion; workload checks that a burst one bank over is
         accepted at the same cycle offsets. The grant share by tile is
@@ -405,5 +406,6 @@ R29     forward_basic, back_basic with the corrected points
 R30     reset_core seeds, the bench's own period check (runs/r43)
 R31     check-flat-timing and check-flat-timing-bad (runs/r45)
 R32     check-flat-timing in shift mode (runs/r45)
-R33     make formal-fairness, make formal-mutants (runs/r44)
+R33     make formal-fairness on banks 0 to 7, make formal-mutants
+        (runs/r44, runs/r50)
 ======  ===============================================================

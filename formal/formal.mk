@@ -17,31 +17,50 @@ formal: formal-fairness formal-mutants
 
 FAIRNESS_TASKS     := bmc prove cover
 FAIRNESS_BAD_TASKS := bmc prove
+FAIRNESS_BANKS     ?= 0 1 2 3 4 5 6 7
+FAIRNESS_PARALLEL  ?= 4
 
 # $(1) is the tree that holds rtl/ and formal/, $(2) the work folder
-# prefix and $(3) the tasks
+# prefix, $(3) the tasks and $(4) the bank. The script is copied with
+# the bank's parameter and every path made absolute, since sby finds
+# its files from the script's own folder.
 define run_fairness
-	cd $(1)/formal && sby -f -j $(FORMAL_JOBS) --prefix $(2) torp_bank_fairness.sby $(3) > $(2).log 2>&1; \
+	sed -e 's/BANK=0/BANK=$(4)/g' -e 's|^\.\./|$(1)/|' -e 's|^torp_bank_fairness\.sv|$(1)/formal/&|' \
+	  $(1)/formal/torp_bank_fairness.sby > $(2).sby; \
+	sby -f -j $(FORMAL_JOBS) --prefix $(2) $(2).sby $(3) > $(2).log 2>&1; \
 	for task in $(3); do \
 	  status=$$(cut -d' ' -f1 $(2)_$$task/status 2>/dev/null); \
 	  seconds=$$(grep -o 'Elapsed process time.*' $(2)_$$task/logfile.txt 2>/dev/null | grep -o '([0-9]*)' | tr -d '()'); \
-	  echo "fairness $$task: $${status:-ERROR}, $${seconds:-?} s of processor time"; \
+	  echo "fairness bank $(4) $$task: $${status:-ERROR}, $${seconds:-?} s of processor time"; \
 	done
 endef
 
-# Passes only when the bounded run, the PDR proof and the cover of a
-# two-rotation wait all end in PASS
+# Passes only when, on every bank, the bounded run, the PDR proof and the
+# cover of a two-rotation wait all end in PASS
+FAIRNESS_BANK_TARGETS := $(addprefix formal-fairness-bank-,$(FAIRNESS_BANKS))
+
+.PHONY: $(FAIRNESS_BANK_TARGETS)
+
 formal-fairness:
 	@mkdir -p $(FORMAL_BUILD)
-	@$(call run_fairness,$(CURDIR),$(FORMAL_BUILD)/fairness,$(FAIRNESS_TASKS))
-	@for task in $(FAIRNESS_TASKS); do \
-	  grep -q '^PASS' $(FORMAL_BUILD)/fairness_$$task/status 2>/dev/null \
-	    || { echo "fairness proof not passed ($$task), see $(FORMAL_BUILD)/fairness_$$task/logfile.txt"; exit 1; }; \
-	done; echo "fairness proof passed"
+	@$(MAKE) --no-print-directory -j $(FAIRNESS_PARALLEL) $(FAIRNESS_BANK_TARGETS); \
+	failed=""; \
+	for bank in $(FAIRNESS_BANKS); do \
+	  for task in $(FAIRNESS_TASKS); do \
+	    grep -q '^PASS' $(FORMAL_BUILD)/fairness_bank$$bank\_$$task/status 2>/dev/null || failed="$$failed $$bank/$$task"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fairness proof not passed (bank/task):$$failed, see $(FORMAL_BUILD)/fairness_bank*"; exit 1; fi; \
+	echo "fairness proof passed on banks $(FAIRNESS_BANKS)"
+
+$(FAIRNESS_BANK_TARGETS): formal-fairness-bank-%:
+	@mkdir -p $(FORMAL_BUILD)
+	@$(call run_fairness,$(CURDIR),$(FORMAL_BUILD)/fairness_bank$*,$(FAIRNESS_TASKS),$*)
 
 # The same proof on a copy of the RTL without the urgent rule must fail
 # with a counterexample in both tasks
-FAIRNESS_BAD := $(FORMAL_BUILD)/no_urgent
+FAIRNESS_BAD      := $(FORMAL_BUILD)/no_urgent
+FAIRNESS_BAD_BANK ?= 5
 
 formal-fairness-bad:
 	@rm -rf $(FAIRNESS_BAD); mkdir -p $(FAIRNESS_BAD)/sim $(FAIRNESS_BAD)/tb
@@ -49,7 +68,7 @@ formal-fairness-bad:
 	@cp $(FORMAL_MACROS) $(FAIRNESS_BAD)/sim/
 	@cp $(FORMAL_CELLS) $(FAIRNESS_BAD)/tb/
 	@patch -s -p1 -d $(FAIRNESS_BAD) < tests/cases/fairness_no_urgent.patch
-	@$(call run_fairness,$(FAIRNESS_BAD),$(FAIRNESS_BAD)/fairness,$(FAIRNESS_BAD_TASKS))
+	@$(call run_fairness,$(FAIRNESS_BAD),$(FAIRNESS_BAD)/fairness,$(FAIRNESS_BAD_TASKS),$(FAIRNESS_BAD_BANK))
 	@for task in $(FAIRNESS_BAD_TASKS); do \
 	  work=$(FAIRNESS_BAD)/fairness_$$task; \
 	  if grep -q '^FAIL' $$work/status 2>/dev/null && [ -s $$work/engine_0/trace.vcd ]; then \
@@ -57,7 +76,7 @@ formal-fairness-bad:
 	  else \
 	    echo "fairness proof did not fail without the urgent rule ($$task)"; exit 1; \
 	  fi; \
-	done; echo "fairness proof rejected the bank without the urgent rule, as it must"
+	done; echo "fairness proof rejected bank $(FAIRNESS_BAD_BANK) without the urgent rule, as it must"
 
 # ----------------------------------------------------------------------
 # Surviving mutants of the tile

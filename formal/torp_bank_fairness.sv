@@ -4,6 +4,9 @@
 
 module torp_bank_fairness
   import torp_pkg::*;
+#(
+  parameter int BANK = 0
+)
 (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -147,10 +150,20 @@ module torp_bank_fairness
 
   logic [2:0] select_before;
   logic       select_checked = 1'b0;
+  logic       reset_before   = 1'b0;
 
   always_ff @(posedge clk_core) begin
     select_before  <= request_select;
     select_checked <= rst_n;
+    reset_before   <= !rst_n;
+  end
+
+  // The bank is elaborated apart from this wrapper, so its slot counter
+  // must show the bank that the proof names
+  always_comb begin
+    if (started && reset_before) begin
+      assert (request_select == 3'(BANK));
+    end
   end
 
   // Every tile owns the bank once a rotation
