@@ -318,15 +318,22 @@ stored word on a write and drive X on the read data with ``ce_in`` low.
   the next tube overlaps the walk of the current one. The port register
   holds one more descriptor, and words of up to four tubes (four tube
   tags) can be queued or in flight at once.
-* The window walker steps along m through the walked planes inside the
-  TOF window, and in each plane visits the words that hold a voxel
+* The window walker steps along m through the walked planes, and in
+  each plane inside the TOF window visits the words that hold a voxel
   inside the lateral window. For y- and z-major tubes the planes are
   visited in the order i, i+4, i+1, i+5 and so on, which spreads
   consecutive words over the banks. When x is the major axis it steps one word
   column (four planes) per visit and forms each slot's offsets and mask
   at its own plane, so every voxel is weighed once. It emits at most one
   word a cycle, with a four-bit mask and each slot's iu, iv and g. Words
-  with an empty mask are not emitted.
+  with an empty mask are not emitted. A walked plane outside the TOF
+  window emits no word and holds the walker for three cycles, which
+  overlap the issue of the words of the last two window planes walked
+  before it. In a run of tubes on one tile, each tube after the first
+  therefore takes at most 3 cycles per outside plane walked since the
+  window of the tube before, less the words of that tube's last two
+  window planes, plus 8 cycles (one slot rotation), longer than the same
+  tube cut to its window planes.
 * Weight lanes (``LANES`` = 4) form w for each slot from K and G ahead of
   the bank pool. In back-projection they also form c. ``LANES`` is 4,
   one lane per voxel slot. Three lanes could issue at most 0.75 words a
