@@ -402,7 +402,10 @@ R26     placed slack over five seeds (runs/r35)
 R27     sign-off electrical, port buffers (R42, runs/r40)
 R28     grid-report and check-flat-timing with their bad inputs
 R29     forward_basic, back_basic with the corrected points
-R30     reset_core seeds, the bench's own period check (runs/r43)
+R30     reset_core seeds, the bench's own period check (runs/r43).
+        On every seed reset_core also resets the core with contributions
+        to bank 0, row 0 in flight and takes an event into unload beat 0
+        between the MODE write's request and its acknowledge.
 R31     check-flat-timing and check-flat-timing-bad (runs/r45)
 R32     check-flat-timing in shift mode (runs/r45)
 R33     make formal-fairness, make formal-mutants (runs/r44)
