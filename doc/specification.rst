@@ -456,7 +456,12 @@ cycles after it, while the tile shows ``busy``, and while the tile's 1687
 clock-force bit is set. ``scan_en`` drives the gate's test enable. An
 event that reaches the dispatcher at edge E0 sets the enable flop at E1,
 and the tile captures the descriptor at the first gated edge E2, so a
-tile resumes in two cycles.
+tile resumes in two cycles. The resume is counted in ``clk_core`` edges
+from E0, at which the event port takes the descriptor, to the gated edge
+at which the tile's own port takes it, for a tile whose clock pin has had
+no edge for 16 cycles. The testbench's figure ``idle_resume_cycles`` is
+the largest such count over all eight tiles, and it must not exceed
+four.
 
 The top registers ``busy`` at the tile port, so the tile's busy reaches
 the enable flop up to four cycles after the tile takes a descriptor.
