@@ -339,6 +339,40 @@ that chip integration takes. The faults found are listed below.
        ports. Mutant 103 is found apart and stays a survivor.
      - make formal-fairness, make formal-mutants and their bad inputs
        (runs/r44)
+   * - R34
+     - Mutant 103 of the tile, in which a walked plane outside the TOF
+       window waits on a pending record, survived the tile's bench,
+       since no rule bounded the walker's time on such a plane.
+     - minor
+     - Specification 6.1 bounds the extra cycles that outside planes
+       cost a run of tubes on one tile, and the registers run checks
+       the bound on every tile with a window cut at both ends.
+     - registers, sign-off mutants (runs/r51)
+   * - R35
+     - The core reset case of R19 and R30 was reached only by seeds
+       whose random line passed the slab corner.
+     - minor
+     - reset_core ends on every seed with a directed case that builds
+       the reset, the clear, the beat on offer and the event taken
+       during the mode write, and checks that each step happened.
+     - reset_core, with the bookkeeping fix reverted as bad input
+       (runs/r51)
+   * - R36
+     - The bench's resume figure was a tube's latency after idle less
+       its latency with the clocks forced on, which read -1 because the
+       two probes met the slot rotation one phase apart.
+     - minor
+     - Both probes are queued at a rising edge, and the figure counts
+       the edges from the event port's acceptance to each tile's
+       capture from a stopped clock, worst of eight tiles.
+     - idle, on the RTL and both netlists (runs/r51)
+   * - R37
+     - The grant bound was proved on bank 0 alone, while each bank's
+       slot counter starts from its own number.
+     - minor
+     - The proof runs for every bank and checks that the bank unit
+       takes the proof's bank.
+     - make formal-fairness, 8 banks (runs/r50)
 
 4 Coverage as run
 =================
@@ -411,4 +445,9 @@ R31     check-flat-timing and check-flat-timing-bad (runs/r45)
 R32     check-flat-timing in shift mode (runs/r45)
 R33     make formal-fairness on banks 0 to 7, make formal-mutants
         (runs/r44, runs/r50)
+R34     registers (window cut at both ends, every tile), sign-off
+        mutants (runs/r51)
+R35     reset_core directed case on every seed (runs/r51)
+R36     idle (resume of every tile from a stopped clock, runs/r51)
+R37     make formal-fairness on banks 0 to 7 (runs/r50)
 ======  ===============================================================

@@ -108,4 +108,7 @@ R46, R47      ``r46_release.rst``: ``make signoff`` from a clean checkout
               of 543efa1 and the release runs of both levels
 R50           ``r50_fairness_banks.rst``: the grant bound proved on every
               bank (no layout run)
+R51           ``r51_bench_cases.rst``: the walker's bound on planes outside
+              the TOF window, the directed core reset case and the resume
+              figure (no layout run)
 ============  ==================================================================
