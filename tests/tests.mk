@@ -66,3 +66,50 @@ $(BENCH_BUILD)/model/Vtorp_model_tb: model/torp_model.sv tb/torp_model_tb.sv
 .PHONY: bench-model
 bench-model: $(BENCH_BUILD)/model/Vtorp_model_tb
 	@$< | grep -v '^- '
+
+# ----------------------------------------------------------------------
+# Lane slot losses
+# ----------------------------------------------------------------------
+
+# The sustained forward run with a probe bound into every tile, which
+# puts each tile cycle of each measured window into one class. It is
+# built apart from the bench, so the bench and its figures stay as they are.
+LANES_BUILD    := $(BUILD)/lane_losses
+LANES_FILES    := tests/lane_losses_pkg.sv tests/lane_probe.sv tests/lane_losses_monitor.sv tests/lane_losses_bind.sv
+LANES_RUN       = +test=forward_sustained +seed=1 +period_ns=$(BENCH_PERIOD)
+
+# lanes_run,DIR,FILES builds and runs the bench with the monitor
+define lanes_run
+	mkdir -p $(1)
+	$(BENCH_VERILATE) --top-module torp_cluster_tb -Mdir $(1) $(BENCH_FILES) $(BENCH_CELLS) $(2) \
+	  > $(1)/build.log 2>&1 || { grep -m20 '%Error' $(1)/build.log; exit 1; }
+	$(1)/Vtorp_cluster_tb $(LANES_RUN) > $(1)/forward_sustained.log 2>&1; echo $$? > $(1)/status
+endef
+
+.PHONY: lane-losses lane-losses-bad lane-bound
+
+lane-losses: $(BENCH_FILES) $(BENCH_CELLS) $(LANES_FILES)
+	@echo "== lane losses"
+	@$(call lanes_run,$(LANES_BUILD),$(LANES_FILES))
+	@grep -hE '^(LANE|LANES|FIGURE|sustained|[xyz]-major|BENCH)' $(LANES_BUILD)/forward_sustained.log
+	@[ "$$(cat $(LANES_BUILD)/status)" = 0 ] && grep -qx 'BENCH PASS' $(LANES_BUILD)/forward_sustained.log && \
+	  grep -q '^LANE LOSSES PASS' $(LANES_BUILD)/forward_sustained.log
+
+# A probe copy that drops the pipeline class must stop the run at the
+# first cycle that no class claims
+LANES_BAD      := $(LANES_BUILD)/bad
+
+lane-losses-bad: $(BENCH_FILES) $(BENCH_CELLS) $(LANES_FILES)
+	@echo "== lane losses, probe without the pipeline class"
+	@rm -rf $(LANES_BAD) && mkdir -p $(LANES_BAD)
+	@sed 's/^\(\s*cause\[CLASS_PIPELINE\]\s*=\).*/\1 1'"'"'b0;/' tests/lane_probe.sv > $(LANES_BAD)/lane_probe.sv
+	@! cmp -s tests/lane_probe.sv $(LANES_BAD)/lane_probe.sv || { echo "cannot drop the class in the copy"; exit 1; }
+	@$(call lanes_run,$(LANES_BAD),$(subst tests/lane_probe.sv,$(LANES_BAD)/lane_probe.sv,$(LANES_FILES)))
+	@grep -h 'LANE LOSSES FAIL' $(LANES_BAD)/forward_sustained.log | head -1
+	@if [ "$$(cat $(LANES_BAD)/status)" = 0 ] || ! grep -q 'LANE LOSSES FAIL: .* claimed by 0 classes' $(LANES_BAD)/forward_sustained.log; then \
+	  echo "lane-losses-bad: the monitor passed a probe that drops a class"; exit 1; fi
+	@echo "lane-losses-bad: the probe without the pipeline class was rejected, as it must be"
+
+# Word share and rotation bound of specification 9.4
+lane-bound:
+	@python3 scripts/lane_bound.py
