@@ -882,8 +882,8 @@ figure                            goal  derivation
 ================================  ====  ========================================
 forward, lane slots               27    84% of 32, about 296 cycles for a tube
                                         of 1,000 slots on each of eight tiles
-forward, in-window weights        19    70% of 27, the lowest share of a word's
-                                        slots inside a tube's window
+forward, in-window weights        19    70% of 27, a share of a word's slots
+                                        inside a tube's windows
 back-projection, lane slots       14    87.5% of 16
 ================================  ====  ========================================
 
@@ -892,6 +892,112 @@ retire is a read and a write, so without merging each bank takes one
 four-slot word every two cycles, which is 8 x 4 / 2 = 16 slots a cycle
 for the cluster. Merging in the coalescing buffers can raise the rate
 above that.
+
+Two rules of the organization bound the forward rate further. A word
+holds four voxels along x, so part of its slots lie outside the tube,
+and a tile sends at most one word a cycle, only to the bank it owns in
+that cycle (section 7.3).
+
+**Word share.** Words are aligned groups of four voxels along x. A run of
+n voxels along x at a random phase spans (n + 3) / 4 words on average, so
+each end of a run that falls inside the slab wastes 1.5 slots on average.
+Ends on the slab's x faces are aligned and waste none. The lateral
+window is w = 6 voxels wide in each minor axis at the reset value of R
+(24 eighths), and the TOF window at the reset values of BW and TS
+reaches 32 voxels along the line either side of the bin centre, which
+covers the whole of every line of the run below. The share of a word's
+slots inside both windows then follows from the tube's major axis, with
+s_u = ``|S_u|`` / 2^12 and s_v = ``|S_v|`` / 2^12 the line's lateral
+steps a plane in voxels.
+
+* A y- or z-major tube has x as a minor axis. Every row of its lateral
+  window holds w voxels along x, so the share is w / (w + 3) = 2/3.
+* An x-major tube has its words along the line. Over P planes the window
+  holds P w^2 voxels. P s_u rows along y enter it and as many leave it,
+  for each of its w rows along z, and the same holds along z, and each
+  such row starts or ends a run along x inside the slab. The 2 w P (s_u
+  + s_v) run ends waste 1.5 slots each, so the share is 1 / (1 + 3 (s_u +
+  s_v) / w), or 1 / (1 + (s_u + s_v) / 2) at w = 6.
+
+The sustained forward run of the testbench draws three kinds of line in
+turn: x-major lines with s_u up to 0.5 and s_v up to 0.08, y-major lines
+with the same spread, and dense lines through the slab centre in any
+direction within the x-y plane, whose x-major members have s_u spread
+evenly up to 1. The shares that this gives are listed below, against the
+shares measured by the lane monitor in run R48 (runs/r48_lane_losses.rst),
+in which 70 of the run's 144 tubes are x-major (48 of the x-major kind
+and 22 dense) and 74 are y-major, with 1,122 voxels inside both windows
+per tube on average.
+
+================================  =======  ========  ==================
+tubes                             derived  measured  measured in
+================================  =======  ========  ==================
+x-major kind, s_u + s_v = 0.29    87.3%    88.6%     x-major batch, R48
+dense, x-major, s_u = 0.5         80.0%
+x-major of the run (48 and 22)    84.9%    84.7%     sustained run, R48
+y-major                           66.7%    67.3%     sustained run, R48
+z-major                           66.7%    66.8%     z-major batch, R48
+run mix                           74.4%    74.8%     sustained run, R48
+================================  =======  ========  ==================
+
+Slopes in the table are means over the kind. The mix weights each axis
+by its in-window voxels in R48 (78,436 x-major and 83,094 y-major). The
+goal of 19 in-window weights rests on a share of 70%, so a run of y- or
+z-major tubes alone would need 28.5 lane slots a cycle to reach it.
+
+**Slot rotation.** A word waits in the tile's pool until the rotation
+brings its bank round, between 0 and 7 cycles. The walker emits the words
+of a run along v (y- and z-major tubes) or along y (x-major tubes) in
+consecutive banks, which the rotation also visits one a cycle, so a run
+leaves at one word a cycle once its first word has met its bank. Each
+new run starts one bank above the last run's start, so its first word
+waits 9 - n cycles after a run of n words, and a tile loses that cycle
+unless its pool holds a word for the bank it owns. The pool takes 18
+words, counted from the walker's emission, and a word reaches it seven
+cycles after its emission, so at most eleven words stand in the pool
+while the walker runs at one word a cycle. The rotation therefore keeps
+a tile below four slots a cycle even with a walker that never pauses.
+``make lane-bound`` (scripts/lane_bound.py) sends the run's tube kinds
+through this pool with such a walker, and finds the shares of cycles in
+which a tile sends listed below.
+
+================  ========  ===========  ======================
+tubes             sending   lane slots   cycles a tile, 1,000
+                            a cycle      slots / voxels
+================  ========  ===========  ======================
+x-major kind      92.4%     29.6         270.5 / 308.0
+y-major kind      92.7%     29.7         269.6 / 403.0
+z-major kind      87.2%     27.9         286.8 / 429.1
+run mix           93.0%     29.7         268.9 / 360.5
+================  ========  ===========  ======================
+
+**Cycles for a 1,000-voxel tube.** Two figures are given for each
+measured window of a run, which starts at the first event accepted and
+ends at the last result returned, C cycles in all:
+
+* cycles per 1,000 lane slots a tile is 8,000 C / S, where S counts the
+  slots of every word sent in the window. Its bound is 250, one
+  four-slot word a cycle.
+* cycles per 1,000 in-window voxels a tile is 8,000 C / W, where W counts
+  the voxels inside both windows, one weight each. Its bound is 250
+  divided by the word share.
+
+The bounds and the measured figures of the sustained forward run are
+listed below. The measured figures come from seed 1 at 0.937 ns.
+
+===============================  ==================  ==================
+                                 per 1,000 slots     per 1,000 voxels
+===============================  ==================  ==================
+four slots a tile a cycle        250.0               334.4
+with the rotation (lane-bound)   268.9               360.5
+measured, sign-off bench (R47)   279.3               373.6
+===============================  ==================  ==================
+
+The first bound uses the measured share of 74.8% and the second the
+model's own share of 74.6%. The requirement's 250 cycles for a typical
+1,000-voxel tube is the first bound on lane slots, and no tube kind of
+the run reaches it in in-window voxels. R48 accounts for the measured
+tile cycles by class.
 
 9.5 Tile outline
 ----------------
