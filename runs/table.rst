@@ -106,4 +106,7 @@ R45           ``r45_flat_skew.rst``: the flat check's skew over register
               pairs from nominal clock arrivals, on a rebuild of R40, R42
 R46, R47      ``r46_release.rst``: ``make signoff`` from a clean checkout
               of 543efa1 and the release runs of both levels
+R48           ``r48_lane_losses.rst``: the sustained forward run's tile
+              cycles by class, against the word share and slot rotation
+              bounds (no layout run)
 ============  ==================================================================
