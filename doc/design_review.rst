@@ -362,10 +362,11 @@ that chip integration takes. The faults found are listed below.
        its latency with the clocks forced on, which read -1 because the
        two probes met the slot rotation one phase apart.
      - minor
-     - Both probes are queued at a rising edge, and the figure counts
-       the edges from the event port's acceptance to each tile's
-       capture from a stopped clock, worst of eight tiles.
-     - idle, on the RTL and both netlists (runs/r51)
+     - Both probes are queued at a rising edge, and the figure is the
+       most cycles that a stopped clock adds to a tube's result over
+       the eight tiles each enabled alone. The capture itself is seen
+       only by the own resume check, since the bench keeps to the ports.
+     - idle, check-idle (runs/r51)
    * - R37
      - The grant bound was proved on bank 0 alone, while each bank's
        slot counter starts from its own number.
@@ -448,6 +449,7 @@ R33     make formal-fairness on banks 0 to 7, make formal-mutants
 R34     registers (window cut at both ends, every tile), sign-off
         mutants (runs/r51)
 R35     reset_core directed case on every seed (runs/r51)
-R36     idle (resume of every tile from a stopped clock, runs/r51)
+R36     idle (cycles that idle adds to a tube on every tile) and
+        check-idle (resume to the tile's capture) (runs/r51)
 R37     make formal-fairness on banks 0 to 7 (runs/r50)
 ======  ===============================================================

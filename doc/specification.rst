@@ -466,9 +466,12 @@ and the tile captures the descriptor at the first gated edge E2, so a
 tile resumes in two cycles. The resume is counted in ``clk_core`` edges
 from E0, at which the event port takes the descriptor, to the gated edge
 at which the tile's own port takes it, for a tile whose clock pin has had
-no edge for 16 cycles. The testbench's figure ``idle_resume_cycles`` is
-the largest such count over all eight tiles, and it must not exceed
-four.
+no edge for 16 cycles, and it must not exceed four. A tile with its
+clock running also captures at E2, so idle adds no cycle to a tube's
+result. The testbench sees only the ports, and its figure
+``idle_resume_cycles`` is the largest number of cycles that a stopped
+clock adds to a tube's result against the clock forced on, over the
+eight tiles each enabled alone, which must not exceed 4 - 2 = 2.
 
 The top registers ``busy`` at the tile port, so the tile's busy reaches
 the enable flop up to four cycles after the tile takes a descriptor.

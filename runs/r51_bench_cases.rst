@@ -101,26 +101,40 @@ showed tile 0 taking the event two cycles after the event port in each,
 so the difference never held the resume.
 
 Both probes are now queued at a rising edge, and both latencies read
-467 cycles (both 16-event bursts 520). The figure now counts the
-``clk_core`` edges from the event port's acceptance to the edge at
-which a tile's own port takes the event, for a tile whose clock pin had
-no edge for 16 cycles, as tests/resume_monitor.sv counts it. Eight
-probe events from idle wake each tile in turn, and the figure is the
-worst of the eight. A probe bound to every ``torp_tile`` reads only the
-tile's ports, so the same bench reads the figure on the flattened
-netlists. The run fails above four cycles, on a tile not woken from a
-stopped clock, or on an event that no tile took.
+467 cycles (both 16-event bursts 520). A first version of the figure
+counted the edges from the event port's acceptance to each tile's own
+capture through a probe bound to every ``torp_tile``. It read 2 cycles
+on every tile, on the RTL and on both netlists, as
+tests/resume_monitor.sv does, but sign-off's design check rejects a
+bench that reaches inside the design::
 
-======================================  =========================  ==========
-run                                     idle_resume_cycles         result
-======================================  =========================  ==========
-bench, RTL                              2 (2 on each tile)         pass
-sign-off gatesim, cluster (8 runs)      2 in each                  24 of 24
-sign-off gatesim, tile (8 runs)         2 in each                  24 of 24
-own check-idle, R46 netlists            2                          pass (R46)
-copy with the limit at 1 cycle          2                          fails
-======================================  =========================  ==========
+  fail bench/inside: 1 places where the bench reaches inside the design: tb/torp_cluster_tb.sv:2539 bind torp_tile
 
+The capture itself is therefore left to the own resume check, and the
+bench reads what a stopped clock costs at the ports. Each tile is
+enabled alone, its clock forced on through the 1687 network, and the
+probe tube timed at one slot phase. The force is then released, the
+tile's root gate is seen closed in ``TILE_STATUS``, and the same tube is
+timed again. ``idle_resume_cycles`` is the largest difference over the
+eight tiles. A tile captures at E2 with its clock running (7.2), so the
+four-cycle resume of the specification leaves at most 2 cycles for idle
+to add, and the run fails above that.
+
+======================================  ==========================  ==========
+run                                     figure                      result
+======================================  ==========================  ==========
+bench, RTL, cycles added by idle        0 on each tile              pass
+copy with the limit at -1 cycle         0                           fails
+own check-idle, R46 netlists            resume 2 cycles             pass (R46)
+bound probe, RTL and both netlists      2 on each tile              rejected
+                                                                    by the
+                                                                    design
+                                                                    check
+======================================  ==========================  ==========
+
+The tiles' latencies ran from 464 to 470 cycles with the clock forced,
+and each was the same after idle. The copy with the limit at -1 failed
+with ``a stopped tile clock adds 0 cycles to a tube, more than -1``.
 The figure counts clock edges in zero-delay runs. The enable path's
 delay is left to timing sign-off. Wake-ups from table writes are not
 counted.
