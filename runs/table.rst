@@ -109,6 +109,9 @@ R46, R47      ``r46_release.rst``: ``make signoff`` from a clean checkout
 R48           ``r48_lane_losses.rst``: the sustained forward run's tile
               cycles by class, against the word share and slot rotation
               bounds (no layout run)
+R49           ``r49_lane_recovery.rst``: lane slots lost in sustained forward
+              projection and the changes that recover them, on patched
+              copies in simulation (no layout run)
 R50           ``r50_fairness_banks.rst``: the grant bound proved on every
               bank (no layout run)
 R51           ``r51_bench_cases.rst``: the walker's bound on planes outside
