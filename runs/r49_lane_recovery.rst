@@ -47,6 +47,11 @@ results draining, event waiting at the dispatcher     0.2%            0.06
 slots of issued words outside the window              25.2% of slots  7.23
 ====================================================  ==============  ===============
 
+R48 accounts for the same run exactly with its own monitor (89.50% of
+tile cycles sending, 6.83% without a word for the owned bank), and the
+count here agrees with it. This count serves only to compare the
+patched copies.
+
 Setup costs 54 cycles a tile, all before the first tube: setup of the
 next tube already overlaps the walk (section 6.1 of the specification),
 and no later tube waited for it. The sustained run's TOF window covers
@@ -65,7 +70,7 @@ about two thirds of its words' slots and an x-major tube about nine
 tenths. The bank slots of the cluster carry eight words a cycle, so the
 in-window rate can reach at most 32 x 0.748 = 23.9 weights a cycle
 (334 cycles for 1,000 in-window voxels) with this format, whatever the
-tile does. The 250 cycles hold for a tube of 1,000 lane slots (32 slots
+tile does, which is the bound of section 9.4 of the specification. The 250 cycles hold for a tube of 1,000 lane slots (32 slots
 a cycle), not for 1,000 in-window voxels.
 
 2 Changes
@@ -291,7 +296,17 @@ weights_in_flight, walker_bank_order and their combination passed all
 25 runs of ``make bench`` (eleven tests and the fourteen further
 reset_core seeds) on the patched copy, so the reference model, the
 integral and sum checks and the bench's protocol checks hold for them.
-The other builds ran only the runs named.
+The other builds ran only the runs named. The runs above used the
+bench of release 1.0. weights_in_flight was built again on the present
+bench, whose walker bound and directed reset case are those of R51,
+and passed all 25 runs with the same figures.
+
+.. code-block:: text
+
+   make -f Makefile -f experiments/experiments.mk experiment NAME=weights_in_flight EXPERIMENT_BUILD=build/experiments/rebased-weights_in_flight
+   forward_sustained       1  pass  fwd_weights_per_cycle 29.01 fwd_window_weights_per_cycle 21.69 fwd_cycles_per_1000_window_voxels 368.9
+   workload                1  pass  bp_window_start_ns 2670 bp_window_end_ns 10318 bp_weights_per_cycle 15.44 bp_window_weights_per_cycle 11.23
+   weights_in_flight: 0 failing
 
 5 Not checked
 -------------
