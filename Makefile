@@ -18,6 +18,7 @@ all: ci
 -include tests/checks.mk
 -include formal/formal.mk
 -include flow/views.mk
+-include experiments/experiments.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration

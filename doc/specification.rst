@@ -1014,6 +1014,31 @@ model's own share of 74.6%. The requirement's 250 cycles for a typical
 the run reaches it in in-window voxels. R48 accounts for the measured
 tile cycles by class.
 
+The losses above the rotation bound are recovered in part by changes to
+the tile that were simulated on copies of the RTL (R49, means of seeds
+1 to 8, against 28.53 lane slots, 21.32 in-window weights and 375.2
+cycles per 1,000 voxels for the released tile). The preferred change
+forms the forward weights while the word is read from the queue pool
+rather than before it enters, which frees pool entries sooner and leaves
+the five-cycle read path, the coalescer lookup and the grant rules as
+they are.
+
+==========================================  ===========  ==========  =============  ============
+change                                      lane slots   in-window   cycles a tile  cells a tile
+                                            a cycle      weights     per 1,000
+                                                                     voxels
+==========================================  ===========  ==========  =============  ============
+weights formed during the read              29.40        21.98       364.0          +488
+pool of 24 entries                          29.43        22.00       363.7          about +2,000
+pool of 32 entries                          29.55        22.09       362.3          about +4,700
+walker rows started at the owned bank       29.18        21.80       366.9          +117
+weights during the read and bank order      29.54        22.08       362.3          +554
+==========================================  ===========  ==========  =============  ============
+
+No change to the tile alone reaches 250 cycles per 1,000 in-window
+voxels, since words of four x-aligned voxels bound that figure at 334.4
+cycles.
+
 9.5 Tile outline
 ----------------
 
