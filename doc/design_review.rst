@@ -374,6 +374,24 @@ that chip integration takes. The faults found are listed below.
      - The proof runs for every bank and checks that the bank unit
        takes the proof's bank.
      - make formal-fairness, 8 banks (runs/r50)
+   * - R38
+     - The first port-independent resume figure read each tile's capture
+       through a probe bound inside the tiles, which sign-off's design
+       rule for a bench forbids.
+     - minor
+     - The bench keeps to the ports, and the capture is left to the own
+       resume check, which now sees every tile resume.
+     - sign-off design, check-idle (runs/r51, runs/r52)
+   * - R39
+     - The goal of 19 in-window weights a cycle was derived from 70% as
+       the lowest in-window share of a word, but y- and z-major tubes
+       give two thirds, so a run of those alone would need 28.5 lane
+       slots a cycle to meet it.
+     - minor
+     - Specification 9.4 derives the word share by major axis and states
+       the goal as a share of the run's tube mix (74.4% derived, 74.8%
+       measured).
+     - make lane-losses, make lane-bound (runs/r48)
 
 4 Coverage as run
 =================
@@ -452,4 +470,7 @@ R35     reset_core directed case on every seed (runs/r51)
 R36     idle (cycles that idle adds to a tube on every tile) and
         check-idle (resume to the tile's capture) (runs/r51)
 R37     make formal-fairness on banks 0 to 7 (runs/r50)
+R38     sign-off design on the testbench, check-idle with eleven
+        resumes over all tiles (runs/r52)
+R39     make lane-losses and make lane-bound (runs/r48)
 ======  ===============================================================
