@@ -897,8 +897,10 @@ figure                            goal  derivation
 ================================  ====  ========================================
 forward, lane slots               27    84% of 32, about 296 cycles for a tube
                                         of 1,000 slots on each of eight tiles
-forward, in-window weights        19    70% of 27, a share of a word's slots
-                                        inside a tube's windows
+forward, in-window weights        19    70% of 27, for a tube mix whose word
+                                        share is at least 70% (74.4% for the
+                                        bench's mix, two thirds for y- and
+                                        z-major tubes alone)
 back-projection, lane slots       14    87.5% of 16
 ================================  ====  ========================================
 
