@@ -7,7 +7,7 @@ torp_cluster,bench_fwd_cycles_per_1000_window_voxels,373.6
 torp_cluster,bench_fwd_weights_per_cycle,28.64
 torp_cluster,bench_fwd_window_weights_per_cycle,21.41
 torp_cluster,bench_idle_end_ns,5703
-torp_cluster,bench_idle_resume_cycles,-1
+torp_cluster,bench_idle_resume_cycles,0
 torp_cluster,bench_idle_start_ns,3802
 torp_cluster,cell_area_um2,9371.78
 torp_cluster,core_area_um2,166484
@@ -30,7 +30,7 @@ torp_tile,bench_fwd_cycles_per_1000_window_voxels,373.6
 torp_tile,bench_fwd_weights_per_cycle,28.64
 torp_tile,bench_fwd_window_weights_per_cycle,21.41
 torp_tile,bench_idle_end_ns,5703
-torp_tile,bench_idle_resume_cycles,-1
+torp_tile,bench_idle_resume_cycles,0
 torp_tile,bench_idle_start_ns,3802
 torp_tile,cell_area_um2,5877.5
 torp_tile,core_area_um2,10235.9

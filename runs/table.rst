@@ -117,4 +117,6 @@ R50           ``r50_fairness_banks.rst``: the grant bound proved on every
 R51           ``r51_bench_cases.rst``: the walker's bound on planes outside
               the TOF window, the directed core reset case and the resume
               figure (no layout run)
+R52, R53      ``r52_release.rst``: ``make signoff`` from a clean checkout
+              of 0a41a2a on the final testbench, and the release runs
 ============  ==================================================================
