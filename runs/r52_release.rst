@@ -121,9 +121,14 @@ bench idle_resume_cycles        -1                0
 
 The cluster's four control survivors, 93, 95, 96 and 101, are those
 proved equivalent in runs/r44. The cluster's release run was started
-once R53 had written its record, alone on the machine, and had not
-ended when this record was written, so the cluster is not yet
-release-signed on the final bench.
+once R53 had written its record, alone on the machine at 14 cores, and
+ended with SIGNOFF PASS in 56 min 3 s, its record check passing on
+every figure that R53 recorded.
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS torp_cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The own grid report of the checks ran before the cluster's power check
 had ended, and wrote doc/grid_report.rst without its comparison with
