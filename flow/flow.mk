@@ -256,3 +256,17 @@ doc/images/torp_cluster_floorplan.png: $(FLOW_BUILD)/torp_cluster/final.def scri
 
 .PHONY: pictures
 pictures: doc/images/torp_tile.png doc/images/torp_cluster.png doc/images/torp_cluster_floorplan.png
+
+# ----------------------------------------------------------------------
+# Named paths of the tile's forward path on a stage (PATH_STAGE)
+# ----------------------------------------------------------------------
+
+PATH_STAGE     ?= detail_place
+PATH_MIN_SLACK ?= -0.05
+
+.PHONY: tile-paths
+tile-paths: $(FLOW_BUILD)/torp_tile/$(PATH_STAGE).odb
+	@$(call flow_env,torp_tile,$(PATH_STAGE)) STAGE=$(PATH_STAGE) STAGE_IN=$< \
+	  PATH_MIN_SLACK=$(PATH_MIN_SLACK) $(PNR) flow/tile_paths.tcl > $(FLOW_BUILD)/torp_tile/logs/paths_$(PATH_STAGE).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/torp_tile/logs/paths_$(PATH_STAGE).log; exit 1; }
+	@grep -h '^path ' $(FLOW_BUILD)/torp_tile/logs/paths_$(PATH_STAGE).log

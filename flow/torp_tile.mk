@@ -21,8 +21,10 @@ torp_tile.UTILIZATION     := 0.58
 torp_tile.GROWTH          := 0.06
 torp_tile.ASPECT          := 1.2
 torp_tile.CORE_MARGIN     := 1.08
-torp_tile.DIE_WIDTH       :=
-torp_tile.DIE_HEIGHT      :=
+# Release 1.1 keeps release 1.0's outline, which the lines above gave
+# from 1.0's scan netlist
+torp_tile.DIE_WIDTH       := 94.176
+torp_tile.DIE_HEIGHT      := 113.400
 
 # Pins
 torp_tile.PIN_LAYER       := M5
