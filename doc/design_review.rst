@@ -392,6 +392,69 @@ that chip integration takes. The faults found are listed below.
        the goal as a share of the run's tube mix (74.4% derived, 74.8%
        measured).
      - make lane-losses, make lane-bound (runs/r48)
+   * - R40
+     - Release 1.1 (forward weights formed during the read) was first
+       held to release 1.0's slot-rotation bound of 93% of tile cycles
+       (268.9 cycles per 1,000 lane slots), while the change's simulated
+       95.2% of cycles outside the tail already lies above it, and its
+       throughput target of 29.3 mean lane slots sat 0.1 below the one
+       measurement, within the spread of the seeds. The bound holds for
+       a pool in which about eleven words wait; the change lets about
+       seventeen wait.
+     - serious
+     - The bound is release 1.0's and is derived again for the new
+       credit timing; the target is 29.2 lane slots and 21.8 in-window
+       weights a cycle as the mean of seeds 1 to 8, about two standard
+       errors of an eight-seed mean below the measured 29.40 and 21.98.
+     - make lane-bound with both credit timings; seeds 1 to 8 of
+       forward_sustained on release 1.0 and 1.1 with the issued and tail
+       shares beside each seed (runs/r54)
+   * - R41
+     - Both new paths of release 1.1 failed or nearly failed at 0.937 ns
+       before layout when the next entry was chosen from the state after
+       this cycle's pop (grant, pop, free-entry choice and an 18-entry
+       select in one cycle, -36.5 ps at synthesis), and when the table
+       read started at the pool's head (+20.8 ps).
+     - serious
+     - The entry for the next owned bank is chosen from the registered
+       pool with one bypass for this cycle's write, entries kept in
+       place, and registered with the availability flag; the table read
+       starts at the E0 request register, five stages ahead of the
+       product stage.
+     - placed and routed slack of the named paths (make tile-paths);
+       RTL assertions that every issued word is in the pool and of the
+       owned bank, and that the pool is empty whenever the owned bank
+       does not advance by one (a stopped clock), on every bench run
+       (runs/r54)
+   * - R42
+     - The plan's drain rule withheld grants from the request on, so a
+       back-projection tile with queued contributions would never drain
+       and a mode change would hang.
+     - serious in the plan's text
+     - Specification 7.7 already continues grants while any tile is busy
+       or a contribution is in flight. No design change.
+     - drain (unload requested with contributions queued, mode and BIST
+       requests under traffic) on RTL and netlists (runs/r54, runs/r55)
+   * - R43
+     - The plan held only mode and all-tile configuration writes to the
+       drained state, so a tile table write under forward traffic would
+       change words already in the pool once the weights are formed at
+       the read.
+     - moderate in the plan's text
+     - Specification 7.7 already carries every tile table write only
+       once drained; the result equals release 1.0's.
+     - drain (a table write under forward traffic) on RTL and netlists
+       (runs/r54, runs/r55)
+   * - R44
+     - Six more full pool entries (about +2,000 cells) would put the
+       tile near 61% utilization in the locked outline, against 58%
+       within one point.
+     - moderate
+     - More entries only as forward-only entries sized for the slot
+       fields, and only if the routed tile stays within the outline and
+       utilization; the walker's bank order first. Neither was needed.
+     - routed tile utilization by check-utilization and the die-area
+       goal at sign-off (runs/r55)
 
 4 Coverage as run
 =================
@@ -473,4 +536,12 @@ R37     make formal-fairness on banks 0 to 7 (runs/r50)
 R38     sign-off design on the testbench, check-idle with eleven
         resumes over all tiles (runs/r52)
 R39     make lane-losses and make lane-bound (runs/r48)
+R40     make lane-bound, seeds 1 to 8 of forward_sustained on both
+        releases with issued and tail shares (runs/r54)
+R41     make tile-paths at placement and on the routed tile, the pool's
+        RTL assertions on every bench run, with a bad copy that fails
+        them (runs/r54)
+R42     drain on RTL and on both netlists (runs/r54, runs/r55)
+R43     drain on RTL and on both netlists (runs/r54, runs/r55)
+R44     check-utilization and the die-area goal (runs/r55)
 ======  ===============================================================
