@@ -8,6 +8,7 @@ with a walker that emits one word every cycle that a credit allows."""
 
 import argparse
 import random
+import sys
 
 HALF_WIDTH = 3.0
 SLAB = (32, 32, 8)
@@ -88,57 +89,171 @@ def tube_words(kind, draw):
     return banks, voxels, 4 * len(banks)
 
 
+class ModelError(Exception):
+    pass
+
+
 def send(stream, entries, delay):
-    """Cycles to send the stream: the owned bank steps every cycle, a word
-    reaches the pool delay cycles after its emission, and a credit is held
-    from emission to sending."""
+    """Pool with any word of the owned bank free to leave: the owned bank
+    steps every cycle, a word is in the pool delay cycles after its
+    emission, and a credit is held from emission to sending."""
     pool = [0] * 8
     flight = []
     credits = 0
     sent = 0
     cycle = 0
     emitted = 0
+    waiting = 0
+    issues = []
     while sent < len(stream):
         while flight and flight[0][0] <= cycle:
             pool[flight.pop(0)[1]] += 1
+        waiting += sum(pool)
         owned = cycle % 8
         issued = pool[owned] > 0
         if issued:
             pool[owned] -= 1
             sent += 1
+            issues.append((cycle, owned))
         emit = emitted < len(stream) and credits < entries
         if emit:
             flight.append((cycle + delay, stream[emitted]))
             emitted += 1
         credits += int(emit) - int(issued)
         cycle += 1
-    return cycle
+    return cycle, waiting / cycle, issues
+
+
+def send_select_ahead(stream, entries, credit_limit, bypass=True, hold=None):
+    """Pool of the present tile entry by entry: a word is written from the
+    slot stage into the lowest free entry and stays there, and the entry
+    to leave is chosen one cycle ahead for the next owned bank, from the
+    registered pool and this cycle's write. The credit is held from
+    emission to sending and checked from a register."""
+    occupied = [False] * entries
+    bank = [0] * entries
+    select = None
+    slot = None
+    credits = 0
+    credit_free = True
+    owned = 0
+    sent = 0
+    cycle = 0
+    emitted = 0
+    waiting = 0
+    issues = []
+    while sent < len(stream):
+        waiting += sum(occupied)
+
+        # Issue from the registered select
+        popped = select
+        if popped is not None:
+            if not occupied[popped] or bank[popped] != owned:
+                raise ModelError(f"cycle {cycle}: entry {popped} of bank {bank[popped]} leaves "
+                                 f"while bank {owned} is owned")
+            sent += 1
+            issues.append((cycle, owned))
+
+        # Write from the slot stage into the lowest free entry
+        free = next((e for e in range(entries) if not occupied[e]), None)
+        if slot is not None and free is None:
+            raise ModelError(f"cycle {cycle}: pool write with every entry occupied")
+
+        # Select for the next owned bank
+        target = (owned + 1) % 8
+        bypassed = free if bypass and slot == target else None
+        select = next((e for e in range(entries) if (occupied[e] and bank[e] == target) or e == bypassed), None)
+
+        # Pool update
+        if popped is not None:
+            occupied[popped] = False
+        if slot is not None:
+            occupied[free] = True
+            bank[free] = slot
+
+        # Walker
+        emit = emitted < len(stream) and credit_free
+        slot = stream[emitted] if emit else None
+        emitted += int(emit)
+        credits += int(emit) - int(popped is not None)
+        credit_free = credits < credit_limit
+
+        # A held rotation stands for a tile clock stopped with words pooled
+        if cycle + 1 != hold:
+            owned = (owned + 1) % 8
+        cycle += 1
+    return cycle, waiting / cycle, issues
+
+
+def streams(tubes, seed):
+    """Word banks, in-window voxels and slots of each tube mix."""
+    for name, kinds in (("x-major", "x"), ("y-major", "y"), ("z-major", "z"), ("dense", "d"), ("run mix", "xyd")):
+        draw = random.Random(seed)
+        stream = []
+        voxels = 0
+        slots = 0
+        for k in range(tubes):
+            banks, tube_voxels, tube_slots = tube_words(kinds[k % len(kinds)], draw)
+            stream += banks
+            voxels += tube_voxels
+            slots += tube_slots
+        yield name, stream, voxels, slots
+
+
+def row(name, share, words, cycles, waiting):
+    sending = words / cycles
+    print(f"{name:<16} {100 * share:6.1f}% {100 * sending:7.1f}% {32 * sending:6.2f} "
+          f"{250 / sending:16.1f} {250 / sending / share:17.1f} {waiting:8.1f}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tubes", type=int, default=600)
     parser.add_argument("--entries", type=int, default=18)
-    parser.add_argument("--delay", type=int, default=7)
     parser.add_argument("--seed", type=int, default=1)
-    args = parser.parse_args()
 
-    print(f"{'tube kinds':<16} {'share':>7} {'sending':>8} {'slots':>6} {'per 1,000 slots':>16} {'per 1,000 voxels':>17}")
-    for name, kinds in (("x-major", "x"), ("y-major", "y"), ("z-major", "z"), ("dense", "d"), ("run mix", "xyd")):
-        draw = random.Random(args.seed)
-        stream = []
-        voxels = 0
-        slots = 0
-        for k in range(args.tubes):
-            banks, tube_voxels, tube_slots = tube_words(kinds[k % len(kinds)], draw)
-            stream += banks
-            voxels += tube_voxels
-            slots += tube_slots
-        cycles = send(stream, args.entries, args.delay)
-        share = voxels / slots
-        sending = len(stream) / cycles
-        print(f"{name:<16} {100 * share:6.1f}% {100 * sending:7.1f}% {32 * sending:6.2f} "
-              f"{250 / sending:16.1f} {250 / sending / share:17.1f}")
+    # Bad inputs, each of which must fail the model's checks
+    parser.add_argument("--select-without-bypass", action="store_true")
+    parser.add_argument("--hold-rotation", type=int, metavar="CYCLE")
+    parser.add_argument("--credits", type=int, help="credit limit, the pool's entries unless given")
+    args = parser.parse_args()
+    credit_limit = args.credits or args.entries
+
+    # Waiting is the mean count of words in the pool
+    header = (f"{'tube kinds':<16} {'share':>7} {'sending':>8} {'slots':>6} {'per 1,000 slots':>16} "
+              f"{'per 1,000 voxels':>17} {'waiting':>8}")
+    mixes = list(streams(args.tubes, args.seed))
+
+    # Release 1.0 forms the weights ahead of the pool, through the slot
+    # stage and five weight stages, and matches on the registered pool
+    print(f"Release 1.0: {args.entries} entries, a word can leave 7 cycles after its emission")
+    print(header)
+    for name, stream, voxels, slots in mixes:
+        cycles, waiting, _ = send(stream, args.entries, 7)
+        row(name, voxels / slots, len(stream), cycles, waiting)
+
+    # The present tile writes the pool from the slot stage. The model of
+    # its select must leave every word in the cycle that the rule of a
+    # pool written one cycle after emission gives.
+    print()
+    print(f"Release 1.1: {args.entries} entries, a word can leave 2 cycles after its emission "
+          f"(slot stage, then select one cycle ahead with bypass)")
+    print(header)
+    for name, stream, voxels, slots in mixes:
+        try:
+            cycles, waiting, issues = send_select_ahead(stream, args.entries, credit_limit,
+                                                        not args.select_without_bypass, args.hold_rotation)
+        except ModelError as error:
+            print(f"LANE BOUND FAIL: {name}, {error}")
+            sys.exit(1)
+        _, _, rule_issues = send(stream, args.entries, 2)
+        if issues != rule_issues:
+            first = next(k for k, pair in enumerate(zip(issues, rule_issues)) if pair[0] != pair[1])
+            print(f"LANE BOUND FAIL: {name}, word {first} leaves at cycle {issues[first][0]} "
+                  f"in the select model and at {rule_issues[first][0]} by the issue rule")
+            sys.exit(1)
+        row(name, voxels / slots, len(stream), cycles, waiting)
+    print("LANE BOUND PASS: the select model sends every word in the cycle of the issue rule")
 
 
 if __name__ == "__main__":

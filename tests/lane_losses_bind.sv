@@ -2,7 +2,7 @@
 // lane_losses_bind.sv    Lane slot probes and monitor on the bench
 // ----------------------------------------------------------------------
 
-bind torp_tile lane_probe #(.ENTRIES(QUEUE_ENTRIES), .STAGES(WEIGHT_STAGE)) u_lane_probe (
+bind torp_tile lane_probe #(.ENTRIES(QUEUE_ENTRIES)) u_lane_probe (
   .clk_core       (clk_core),
   .reset_n        (reset_n),
   .back           (back),
@@ -32,7 +32,6 @@ bind torp_tile lane_probe #(.ENTRIES(QUEUE_ENTRIES), .STAGES(WEIGHT_STAGE)) u_la
   .credit_free    (u_walker.credit_free),
   .walker_active  (walker_active),
   .slot_valid     (slot_valid),
-  .stage_valid    (stage_valid[WEIGHT_STAGE:1]),
   .queue_write    (queue_write),
   .occupied       (u_queues.occupied),
   .write_select   (u_queues.write_select),
@@ -40,6 +39,7 @@ bind torp_tile lane_probe #(.ENTRIES(QUEUE_ENTRIES), .STAGES(WEIGHT_STAGE)) u_la
   .available      (available),
   .issue          (issue),
   .head_tag_row   (head[89:80]),
+  .head_mask      (head[63:60]),
   .tag_busy       (tag_busy),
   .result_full    (result_full)
 );

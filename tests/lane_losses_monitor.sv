@@ -191,6 +191,25 @@ module lane_losses_monitor;
                100.0 * real'(row) / real'(total), end_cycles[c]);
     end
     $display("LANES %-44s %8d", "  of which the walker waits on a full pool", full_cycles);
+
+    // Shares for the seed table. The tail is the tiles' cycles without a
+    // tube, the ends are their cycles before the first word and after the last.
+    begin
+      longint ends_total = 0;
+      longint no_tube    = 0;
+      longint sent       = 0;
+      longint other_bank = 0;
+      for (int a = 0; a < AXES; a++) begin
+        no_tube    += class_cycles[CLASS_RESULT][a] + class_cycles[CLASS_IDLE][a];
+        sent       += class_cycles[CLASS_SENT][a];
+        other_bank += class_cycles[CLASS_OTHER_BANK][a];
+      end
+      foreach (end_cycles[c]) ends_total += end_cycles[c];
+      $display("LANES window %0d shares: sent %.2f other_bank %.2f tail %.2f ends %.2f steady %.2f", windows,
+               100.0 * real'(sent) / real'(total), 100.0 * real'(other_bank) / real'(total),
+               100.0 * real'(no_tube) / real'(total), 100.0 * real'(ends_total) / real'(total),
+               100.0 * real'(sent) / real'(total - no_tube));
+    end
     $display("LANES %-44s %8s %8s %8s %8s %8s %7s", "slots of sent words", "all", "x", "y", "z", "none", "share");
     for (int s = 0; s < SLOT_CLASSES; s++) begin
       longint row = 0;

@@ -19,11 +19,14 @@ package lane_losses_pkg;
 
   localparam int SLOT_CLASSES = 4;
 
-  // Tile cycles
+  // Tile cycles. In forward projection the pool is written from the slot
+  // stage, and the weights are formed after the issue, so the class that
+  // release 1.0 called "pool empty, words in the weight pipeline" (slot
+  // stage and five weight stages) now covers the slot stage alone.
   localparam int CLASS_SENT       = 0;
   localparam int CLASS_HELD       = 1;
   localparam int CLASS_OTHER_BANK = 2;
-  localparam int CLASS_PIPELINE   = 3;
+  localparam int CLASS_SLOT_STAGE = 3;
   localparam int CLASS_WALKER     = 4;
   localparam int CLASS_PLANES     = 5;
   localparam int CLASS_SETUP      = 6;
@@ -35,6 +38,7 @@ package lane_losses_pkg;
     logic [1:0]       tag;
     logic [7:0]       row;
     logic [1:0]       axis;
+    logic [3:0]       mask;
     int               serial;
     logic [3:0][1:0]  slot;
   } word_t;
@@ -55,7 +59,7 @@ package lane_losses_pkg;
       CLASS_SENT:       return "word sent";
       CLASS_HELD:       return "word for the owned bank held";
       CLASS_OTHER_BANK: return "pool holds words, none for the owned bank";
-      CLASS_PIPELINE:   return "pool empty, words in the weight pipeline";
+      CLASS_SLOT_STAGE: return "pool empty, word in the slot stage";
       CLASS_WALKER:     return "pool empty, walker on a record";
       CLASS_PLANES:     return "pool empty, walker deriving planes";
       CLASS_SETUP:      return "tube still in setup";

@@ -3,8 +3,7 @@
 // ----------------------------------------------------------------------
 
 module lane_probe #(
-  parameter int ENTRIES = 18,
-  parameter int STAGES  = 5
+  parameter int ENTRIES = 18
 ) (
   input  logic                    clk_core,
   input  logic                    reset_n,
@@ -39,9 +38,8 @@ module lane_probe #(
   input  logic                    credit_free,
   input  logic                    walker_active,
 
-  // Weight pipeline and pool
+  // Slot stage and pool
   input  logic                    slot_valid,
-  input  logic [STAGES:1]         stage_valid,
   input  logic                    queue_write,
   input  logic [ENTRIES-1:0]      occupied,
   input  logic [ENTRIES-1:0]      write_select,
@@ -49,6 +47,7 @@ module lane_probe #(
   input  logic                    available,
   input  logic                    issue,
   input  logic [9:0]              head_tag_row,
+  input  logic [3:0]              head_mask,
 
   // Completion
   input  logic [3:0]              tag_busy,
@@ -98,6 +97,7 @@ module lane_probe #(
     emitted.tag    = current_tag;
     emitted.row    = word_row;
     emitted.axis   = current_axis;
+    emitted.mask   = word_mask;
     emitted.serial = serial_of_tag[current_tag];
     for (int s = 0; s < 4; s++) begin
       if (current_axis != AXIS_X) begin
@@ -120,11 +120,14 @@ module lane_probe #(
   end
 
   // ----------------------------------------------------------------------
-  // Shadow of the slot stage, weight pipeline and pool
+  // Shadow of the slot stage and pool
   // ----------------------------------------------------------------------
 
+  // The pool takes a forward word from the slot stage and the lanes form
+  // its weights after the issue, so the shadow holds nothing between the
+  // two. A word written at one edge can leave at the next at the
+  // earliest, which the shadow's registered pool enforces.
   word_t slot_word;
-  word_t stage_word [STAGES:1];
   word_t pool_word [ENTRIES];
   word_t popped;
   int    pop_index;
@@ -132,8 +135,6 @@ module lane_probe #(
 
   always_ff @(posedge clk_core) begin
     if (emit) slot_word <= emitted;
-    stage_word[1] <= slot_word;
-    for (int k = 2; k <= STAGES; k++) stage_word[k] <= stage_word[k-1];
   end
 
   always_comb begin
@@ -149,12 +150,12 @@ module lane_probe #(
   always_ff @(posedge clk_core) begin
     if (reset_n && queue_write && !back) begin
       if (write_index < 0) $fatal(1, "LANE LOSSES FAIL: pool write with no free entry");
-      pool_word[write_index] <= stage_word[STAGES];
+      pool_word[write_index] <= slot_word;
     end
     if (reset_n && issue && !back) begin
-      if (pop_index < 0 || {popped.tag, popped.row} != head_tag_row)
-        $fatal(1, "LANE LOSSES FAIL: shadow word %0d:%02h differs from the issued word %0d:%02h",
-               popped.tag, popped.row, head_tag_row[9:8], head_tag_row[7:0]);
+      if (pop_index < 0 || {popped.tag, popped.row, popped.mask} != {head_tag_row, head_mask})
+        $fatal(1, "LANE LOSSES FAIL: shadow word %0d:%02h mask %b differs from the issued word %0d:%02h mask %b",
+               popped.tag, popped.row, popped.mask, head_tag_row[9:8], head_tag_row[7:0], head_mask);
     end
   end
 
@@ -176,12 +177,8 @@ module lane_probe #(
         pool_axis = pool_word[e].axis;
       end
     end
-    in_flight   = slot_valid || stage_valid != '0;
-    flight_axis = AXIS_NONE;
-    if (slot_valid) flight_axis = slot_word.axis;
-    for (int k = 1; k <= STAGES; k++) begin
-      if (stage_valid[k]) flight_axis = stage_word[k].axis;
-    end
+    in_flight   = slot_valid;
+    flight_axis = slot_valid ? slot_word.axis : AXIS_NONE;
   end
 
   // ----------------------------------------------------------------------
@@ -222,7 +219,7 @@ module lane_probe #(
     cause                     = '0;
     cause[CLASS_HELD]         = available && !issue;
     cause[CLASS_OTHER_BANK]   = pool_busy && !available;
-    cause[CLASS_PIPELINE]     = !pool_busy && in_flight;
+    cause[CLASS_SLOT_STAGE]   = !pool_busy && in_flight;
     cause[CLASS_WALKER]       = !pool_busy && !in_flight && current_valid;
     cause[CLASS_PLANES]       = !pool_busy && !in_flight && !current_valid && planes_busy;
     cause[CLASS_SETUP]        = !pool_busy && !in_flight && !current_valid && !planes_busy && setup_busy;
@@ -236,7 +233,7 @@ module lane_probe #(
     cause_axis[CLASS_SENT]       = popped.axis;
     cause_axis[CLASS_HELD]       = pool_axis;
     cause_axis[CLASS_OTHER_BANK] = pool_axis;
-    cause_axis[CLASS_PIPELINE]   = flight_axis;
+    cause_axis[CLASS_SLOT_STAGE] = flight_axis;
     cause_axis[CLASS_WALKER]     = current_axis;
     cause_axis[CLASS_PLANES]     = (plane_state != PLANE_IDLE) ? plane_axis : next_axis;
     cause_axis[CLASS_SETUP]      = setup_axis;
