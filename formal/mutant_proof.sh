@@ -17,11 +17,23 @@ root=$(pwd)
 patch_file=$root/tests/cases/mutants/mutant_$number.patch
 
 rm -rf "$work"
-mkdir -p "$work/gate"
+mkdir -p "$work/gate" "$work/gold"
 
-# Mutant copy of the RTL
+# Released and mutant copies of the RTL
+cp -r rtl "$work/gold/"
 cp -r rtl "$work/gate/"
 patch -s -p1 -d "$work/gate" < "$patch_file" || exit 1
+
+# The proof's front end has no $onehot, which the pool's assertions use:
+# both copies get the same test written out. The tile's own assertions
+# speak of the cluster around it (the owned bank advancing by one), which
+# the miter leaves free, so they are taken out after elaboration; the
+# bench checks them at the cluster.
+for tree in gold gate; do
+  sed -i -E "s/\\\$onehot\(([A-Za-z_][A-Za-z0-9_]*)\)/(\1 != '0 \&\& (\1 \& (\1 - 1'b1)) == '0)/g" \
+    "$work/$tree"/rtl/*.sv
+done
+grep -l '\$onehot' "$work"/gold/rtl/*.sv "$work"/gate/rtl/*.sv && { echo "\$onehot left in the copies"; exit 1; }
 
 # The copy's modules are renamed so that both tiles stand in one design
 files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/torp_tile.json"))["files"] if not f.endswith("_pkg.sv")))')
@@ -50,6 +62,10 @@ done
   echo "read_slang --top torp_tile_miter -G MUTANT=$((10#$number)) torp_pkg.sv $(for f in $files; do printf 'gold_%s gate_%s ' "$(basename "$f")" "$(basename "$f")"; done) torp_tile_miter.sv"
   echo "hierarchy -top torp_tile_miter"
   echo "proc"
+  echo "select -set pool_checks t:\$check t:\$assert %u a:src=*torp_tile_queues.sv* %i"
+  echo "select -assert-min 1 @pool_checks"
+  echo "chformal -remove @pool_checks"
+  echo "select -assert-none t:\$check t:\$assert %u a:src=*torp_tile_queues.sv* %i"
   echo "flatten"
   echo "opt_clean"
   echo "memory -nomap"
@@ -66,7 +82,7 @@ done
   echo "torp_tile_miter.sv $root/formal/torp_tile_miter.sv"
   echo "torp_pkg.sv $root/rtl/torp_pkg.sv"
   for f in $files; do
-    echo "gold_$(basename "$f") $root/$f"
+    echo "gold_$(basename "$f") $work/gold/$f"
     echo "gate_$(basename "$f") $work/gate/$f"
   done
 } > "$work/mutant.sby"
