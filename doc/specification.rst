@@ -334,17 +334,35 @@ stored word on a write and drive X on the read data with ``ce_in`` low.
   window of the tube before, less the words of that tube's last two
   window planes, plus 8 cycles (one slot rotation), longer than the same
   tube cut to its window planes.
-* Weight lanes (``LANES`` = 4) form w for each slot from K and G ahead of
-  the bank pool. In back-projection they also form c. ``LANES`` is 4,
-  one lane per voxel slot. Three lanes could issue at most 0.75 words a
+* Weight lanes (``LANES`` = 4) form w for each slot from K and G. In
+  forward projection they form it while the word is read: the issued
+  word's slot fields leave the pool with the request into the E0
+  request register, the lanes read K(iu), K(iv) and G(g) from that
+  register, and the weight reaches the lane's product stage at E5 with
+  the returned voxel, five stages later, so the read path keeps its five
+  registers. In back-projection they form w and c from the walker's
+  slot ahead of the bank pool, and c travels with the request. ``LANES``
+  is 4, one lane per voxel slot. Three lanes could issue at most 0.75 words a
   cycle (24 slots for the cluster, below the goal of 27), and a fifth
   lane would have no voxel, so both are refused by an assertion.
 * A pool of 18 entries holds the words waiting for their bank's slot.
-  In each cycle the lowest-numbered entry of the owned bank is issued.
-  Words of one bank may leave in any order, since neither the integral
-  nor the sums depend on it. The pool size is the smallest that holds
-  the forward goal with margin (16 entries gave 27.7 slots a cycle in
-  the sustained run, 18 give 28.5).
+  In forward projection an entry holds the word's slot fields (mask and
+  each slot's iu, iv and g) and is written at the slot stage, so a word
+  holds its credit for one cycle before the pool; in back-projection it
+  holds the contribution, written eight stages after the slot stage.
+  The entry issued in a cycle is chosen in the cycle before, for the
+  bank owned next (one after the bank owned then), from the registered
+  pool with one bypass for that cycle's write: the lowest-numbered
+  entry of that bank. Entries stay in place, since the word popped in
+  that cycle belongs to the bank owned then. Words of one bank may
+  leave in any order, since neither the integral nor the sums depend on
+  it. Assertions check that every issued word is in the pool and of the
+  owned bank, and that the pool is empty whenever the owned bank does
+  not advance by one, which happens only at the first edge after a
+  stopped clock. The pool size is the smallest that held the forward
+  goal with margin in release 1.0 (16 entries gave 27.7 slots a cycle
+  in the sustained run, 18 gave 28.5); with the weights formed during
+  the read the 18 entries give 29.01 on the sign-off seed (runs/r54).
 * The forward path multiplies each returned voxel by its weight, sums
   the four products in a reduction tree and accumulates the tube in a
   48-bit register.
@@ -970,22 +988,45 @@ leaves at one word a cycle once its first word has met its bank. Each
 new run starts one bank above the last run's start, so its first word
 waits 9 - n cycles after a run of n words, and a tile loses that cycle
 unless its pool holds a word for the bank it owns. The pool takes 18
-words, counted from the walker's emission, and a word reaches it seven
-cycles after its emission, so at most eleven words stand in the pool
-while the walker runs at one word a cycle. The rotation therefore keeps
-a tile below four slots a cycle even with a walker that never pauses.
-``make lane-bound`` (scripts/lane_bound.py) sends the run's tube kinds
-through this pool with such a walker, and finds the shares of cycles in
-which a tile sends listed below.
+words, counted by credits from the walker's emission, so the words that
+stand in the pool are 18 less those on their way to it.
+
+* Release 1.0 formed the forward weights ahead of the pool, and a word
+  reached it seven cycles after its emission, so at most eleven words
+  (11.5 on average in the model below) stood in the pool while the
+  walker ran at one word a cycle.
+* Release 1.1 writes the word from the slot stage, one cycle after its
+  emission. The entry to issue is chosen a cycle ahead from the
+  registered pool and that cycle's write, so a word written in cycle x
+  can leave in cycle x + 1, two cycles after its emission. Only the word
+  in the slot stage holds a credit outside the pool, and 16.1 words
+  stand in it on average.
+
+The rotation therefore keeps a tile below four slots a cycle even with a
+walker that never pauses. ``make lane-bound`` (scripts/lane_bound.py)
+sends the run's tube kinds through a cycle model of this pool, entry by
+entry, with such a walker and both timings, checks that every word
+leaves in the cycle that the issue rule gives (``make lane-bound-bad``
+shows each of its checks failing on a bad input), and finds the shares
+of cycles in which a tile sends listed below. With release 1.0's timing
+the same model needs 23 entries to reach release 1.1's figure.
 
 ================  ========  ===========  ======================
 tubes             sending   lane slots   cycles a tile, 1,000
                             a cycle      slots / voxels
 ================  ========  ===========  ======================
+release 1.0 timing
+---------------------------------------------------------------
 x-major kind      92.4%     29.6         270.5 / 308.0
 y-major kind      92.7%     29.7         269.6 / 403.0
 z-major kind      87.2%     27.9         286.8 / 429.1
 run mix           93.0%     29.7         268.9 / 360.5
+release 1.1 timing
+---------------------------------------------------------------
+x-major kind      96.0%     30.7         260.5 / 296.6
+y-major kind      97.1%     31.1         257.6 / 385.1
+z-major kind      90.9%     29.1         275.1 / 411.7
+run mix           96.8%     31.0         258.3 / 346.3
 ================  ========  ===========  ======================
 
 **Cycles for a 1,000-voxel tube.** Two figures are given for each
@@ -1000,15 +1041,19 @@ ends at the last result returned, C cycles in all:
   divided by the word share.
 
 The bounds and the measured figures of the sustained forward run are
-listed below. The measured figures come from seed 1 at 0.937 ns.
+listed below. The measured figures come from seed 1 at 0.937 ns, and
+from the mean of seeds 1 to 8 where so marked.
 
-===============================  ==================  ==================
-                                 per 1,000 slots     per 1,000 voxels
-===============================  ==================  ==================
-four slots a tile a cycle        250.0               334.4
-with the rotation (lane-bound)   268.9               360.5
-measured, sign-off bench (R47)   279.3               373.6
-===============================  ==================  ==================
+=========================================  ==================  ==================
+                                           per 1,000 slots     per 1,000 voxels
+=========================================  ==================  ==================
+four slots a tile a cycle                  250.0               334.4
+with the rotation, release 1.0 timing      268.9               360.5
+with the rotation, release 1.1 timing      258.3               346.3
+measured, release 1.0 (R53)                279.3               373.6
+measured, release 1.1 (runs/r54)           275.8               368.9
+measured, release 1.1, seeds 1 to 8        272.1               364.0
+=========================================  ==================  ==================
 
 The first bound uses the measured share of 74.8% and the second the
 model's own share of 74.6%. The requirement's 250 cycles for a typical
@@ -1016,14 +1061,16 @@ model's own share of 74.6%. The requirement's 250 cycles for a typical
 the run reaches it in in-window voxels. R48 accounts for the measured
 tile cycles by class.
 
-The losses above the rotation bound are recovered in part by changes to
-the tile that were simulated on copies of the RTL (R49, means of seeds
-1 to 8, against 28.53 lane slots, 21.32 in-window weights and 375.2
-cycles per 1,000 voxels for the released tile). The preferred change
-forms the forward weights while the word is read from the queue pool
-rather than before it enters, which frees pool entries sooner and leaves
-the five-cycle read path, the coalescer lookup and the grant rules as
-they are.
+The losses above the rotation bound were recovered in part by changes to
+the tile that were simulated on copies of release 1.0's RTL (R49, means
+of seeds 1 to 8, against 28.53 lane slots, 21.32 in-window weights and
+375.2 cycles per 1,000 voxels for release 1.0). The preferred change,
+forming the forward weights while the word is read rather than before it
+enters the pool, which frees pool entries sooner and leaves the
+five-cycle read path, the coalescer lookup and the grant rules as they
+are, is release 1.1 (section 6.1). The cell counts in the table below
+are those of the simulated patches; release 1.1 as built has 34,848
+synthesized cells a tile, 177 fewer than release 1.0 (runs/r54).
 
 ==========================================  ===========  ==========  =============  ============
 change                                      lane slots   in-window   cycles a tile  cells a tile
@@ -1037,9 +1084,17 @@ walker rows started at the owned bank       29.18        21.80       366.9      
 weights during the read and bank order      29.54        22.08       362.3          +554
 ==========================================  ===========  ==========  =============  ============
 
-No change to the tile alone reaches 250 cycles per 1,000 in-window
-voxels, since words of four x-aligned voxels bound that figure at 334.4
-cycles.
+Release 1.1 measures, over seeds 1 to 8, the same 29.40 lane slots and
+21.98 in-window weights a cycle as the simulated change (runs/r54), and
+tiles send in 95.3% of their cycles outside the tail, against 92.0% for
+release 1.0 and the new rotation bound of 96.8%. Its tail (cycles
+without a tube at the batch's ends) grows as the tiles get faster: 5.0%
+of tile cycles on the sign-off seed against 2.7% in release 1.0, which
+is why that seed gains 0.37 lane slots against 0.87 for the mean. No
+change to the tile alone reaches 250 cycles per 1,000 in-window voxels,
+since words of four x-aligned voxels bound that figure at 334.4 cycles;
+release 1.1's best is 364.0 (mean of seeds 1 to 8), and the rotation
+bounds it at 346.3.
 
 9.5 Tile outline
 ----------------
@@ -1083,30 +1138,41 @@ synthesis netlist, and placed counts are the standard cells of the
 routed layout without fill, decap and taps. Tiles and SRAMs are not
 counted at the top.
 
-===========  ===============  ===========  =======  ========
-unit         planned          synthesized  placed   run
-===========  ===============  ===========  =======  ========
-tile         26,000           35,025       38,491   R27
-8 tiles      208,000          280,200      307,928  R27
-top's own    17,000 (34,000)  46,359       87,141   R32
-cluster      225,000          326,559      395,069  R27, R32
-===========  ===============  ===========  =======  ========
+The counts below are those of release 1.1's final layouts, R55 (tile)
+and R56 (cluster), with release 1.0's (R52, R53) beside them.
 
-The cluster therefore holds about 395,000 placed cells, 1.76 times the
-planned 225,000. The differences have the causes listed below.
+===========  ===============  ===========  =======  ===========  =======
+unit         planned          release 1.1             release 1.0
+-----------  ---------------  --------------------  --------------------
+..                            synthesized  placed   synthesized  placed
+===========  ===============  ===========  =======  ===========  =======
+tile         26,000           34,848       37,722   35,025       38,377
+8 tiles      208,000          278,784      301,776  280,200      307,016
+top's own    17,000 (34,000)  46,353       63,259   46,303       64,142
+cluster      225,000          325,137      365,035  326,503      371,158
+===========  ===============  ===========  =======  ===========  =======
+
+The cluster therefore holds about 365,000 placed cells, 1.62 times the
+planned 225,000. The differences have the causes listed below, with
+release 1.1's counts (scripts/count_cells.py and scripts/cell_growth.py
+on R55 and R56). Earlier layouts (R27, R32) held 395,069 placed cells.
 
 =========  ===========  ==============================================
 unit       step         cause
 =========  ===========  ==============================================
-tile       synthesis    Logic and flops come to 26,315 cells, as
-                        planned. The estimate left out 8,710 buffers
+tile       synthesis    Logic and flops come to 26,144 cells, as
+                        planned. The estimate left out 8,704 buffers
                         and inverters, most of them one inverter behind
-                        each of the 7,221 flops, since the flop cells in
-                        use have an inverted output only.
-tile       layout       The flow added 1,875 setup repair buffers,
-                        1,159 hold buffers, 436 port buffers, 212 clock
-                        buffers and 200 fanout buffers, and removed some
-                        of the synthesized buffers (3,466 cells net).
+                        each of the 6,984 flops, since the flop cells in
+                        use have an inverted output only. Release 1.1
+                        has 237 flops fewer than release 1.0, since the
+                        forward weights no longer wait five cycles for
+                        the returned word.
+tile       layout       The flow added 1,570 setup repair buffers, 397
+                        repair cells of logic, 668 hold buffers, 436
+                        port buffers, 209 clock buffers and 260 fanout
+                        buffers, and removed 674 of the synthesized
+                        cells (2,874 cells net).
 top        synthesis    The top has 11,359 flops against the 8,200 of
                         the review. The eight coalescing buffers take
                         20,840 cells (5,912 flops), the rest of the bank
@@ -1114,14 +1180,18 @@ top        synthesis    The top has 11,359 flops against the 8,200 of
                         and return rotators 5,086 and the dispatcher
                         3,743. Registering the spine inputs at each bank
                         (R25) added about 6,600 cells.
-top        layout       The slew and load repair after global route,
-                        which keeps a 20% slew and 10% load margin,
-                        buffered 18,675 nets, most of them nets into the
-                        SRAMs and tiles, which it drives with sharper
-                        edges. Of its buffers 17,604 remain, 16,687 of
-                        them in the spine. The placed top also holds
-                        9,832 setup repair buffers, 9,768 hold buffers
-                        and 1,450 clock buffers (40,782 cells net).
+top        layout       The placed top holds 10,902 setup repair
+                        buffers, 795 repair cells of logic, 2,933 hold
+                        buffers, 1,179 clock buffers, 574 port buffers,
+                        507 fanout buffers, 505 wire length buffers and
+                        210 slew and load buffers, and the flow removed
+                        699 of the synthesized cells (16,906 cells net).
+                        R32's top held 17,604 slew and load buffers
+                        from a repair after global route with a 20%
+                        slew and 10% load margin; the repair without
+                        crosstalk sharpening over the tiles and SRAMs
+                        (R37) and the tree and regions of R38 and R39
+                        took the top to its present count.
 =========  ===========  ==============================================
 
 No unit was cut or added to reach a count, and the design's function
