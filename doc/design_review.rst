@@ -452,7 +452,10 @@ that chip integration takes. The faults found are listed below.
      - moderate
      - More entries only as forward-only entries sized for the slot
        fields, and only if the routed tile stays within the outline and
-       utilization; the walker's bank order first. Neither was needed.
+       utilization; the walker's bank order first. Neither was needed:
+       release 1.1 met its throughput target with 655 placed cells fewer
+       than release 1.0, and its routed tile fills 56.8% of the locked
+       outline, below the window (a listed miss, runs/r55).
      - routed tile utilization by check-utilization and the die-area
        goal at sign-off (runs/r55)
 
@@ -543,5 +546,6 @@ R41     make tile-paths at placement and on the routed tile, the pool's
         them (runs/r54)
 R42     drain on RTL and on both netlists (runs/r54, runs/r55)
 R43     drain on RTL and on both netlists (runs/r54, runs/r55)
-R44     check-utilization and the die-area goal (runs/r55)
+R44     check-utilization (fails at 56.8%, below 58% within one
+        point) and the die-area goal (passes, 10,680 um2) (runs/r55)
 ======  ===============================================================

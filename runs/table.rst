@@ -61,6 +61,10 @@ R41    2026-12-23  310e118  cluster  detail place  +31.9     0.0         +3.7   
 R42    2026-12-23  310e118  cluster  final         +19.2     0.0         +11.3     0         0      112119     64142
 R46    2026-12-23  543efa1  tile     final         +16.8     0.0         +13.9     0         0      5920       38377
 R47    2026-12-23  543efa1  cluster  final         +19.2     0.0         +11.3     0         0      112119     64142
+R54    2026-12-24  991f47d  tile     detail place  +16.2     0.0         -7.6      n/a       n/a    5711       36969
+R55    2026-12-24  85be9eb  tile     final         +24.2     0.0         +10.2     0         0      5817       37722
+R56    2026-12-24  85be9eb  cluster  detail place  -37.1     -37.1       +3.7      n/a       n/a    111589     59489
+R56    2026-12-24  85be9eb  cluster  final         +57.5     0.0         +10.6     3         0      112030     63259
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -119,4 +123,10 @@ R51           ``r51_bench_cases.rst``: the walker's bound on planes outside
               figure (no layout run)
 R52, R53      ``r52_release.rst``: ``make signoff`` from a clean checkout
               of 0a41a2a on the final testbench, and the release runs
+R54           ``r54_weights_at_read.rst``: release 1.1 (forward weights
+              formed during the read) on RTL, seeds 1 to 8 of both
+              releases, the rotation bound again, the named paths at
+              placement and routing, mutants and cells
+R55, R56      ``r55_release11.rst``: ``make signoff`` of release 1.1 from a
+              clean checkout with the lock check run, and the release runs
 ============  ==================================================================
