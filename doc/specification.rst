@@ -1140,6 +1140,7 @@ counted at the top.
 
 The counts below are those of release 1.1's final layouts, R55 (tile)
 and R56 (cluster), with release 1.0's (R52, R53) beside them.
+Synthesized counts are sign-off's (synth_cells in runs/signoff.csv).
 
 ===========  ===============  ===========  =======  ===========  =======
 unit         planned          release 1.1             release 1.0
@@ -1148,8 +1149,8 @@ unit         planned          release 1.1             release 1.0
 ===========  ===============  ===========  =======  ===========  =======
 tile         26,000           34,848       37,722   35,025       38,377
 8 tiles      208,000          278,784      301,776  280,200      307,016
-top's own    17,000 (34,000)  46,353       63,259   46,303       64,142
-cluster      225,000          325,137      365,035  326,503      371,158
+top's own    17,000 (34,000)  46,329       63,259   46,303       64,142
+cluster      225,000          325,113      365,035  326,503      371,158
 ===========  ===============  ===========  =======  ===========  =======
 
 The cluster therefore holds about 365,000 placed cells, 1.62 times the
@@ -1185,7 +1186,9 @@ top        layout       The placed top holds 10,902 setup repair
                         buffers, 1,179 clock buffers, 574 port buffers,
                         507 fanout buffers, 505 wire length buffers and
                         210 slew and load buffers, and the flow removed
-                        699 of the synthesized cells (16,906 cells net).
+                        699 of the synthesized cells (16,906 cells net,
+                        counted by scripts/cell_growth.py from the
+                        synthesis netlist's 46,353 instances).
                         R32's top held 17,604 slew and load buffers
                         from a repair after global route with a 20%
                         slew and 10% load margin; the repair without
