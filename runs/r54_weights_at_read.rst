@@ -169,7 +169,17 @@ kernel multiplier at placement).
 The branch's mutants check (section 1) caught 28 of 30 and 20 of 20
 control (3 proved equivalent). The two survivors are 3 and 30 in the
 event setup (rtl/torp_tile_setup.sv:440 and :430), which the change does
-not touch; their proofs of R44 stand. Of the eight mutants drawn in the
+not touch. Their proofs compare a mutant tile with the released tile,
+which has changed, so ``make formal-mutants`` ran again on release
+1.1's tile for all six survivors of both levels (3, 30, 93, 95, 96 and
+101). Two changes to formal/mutant_proof.sh were needed first: the
+proof's front end has no ``$onehot``, which the pool's assertion uses,
+so both copies get the same test written out; and the tile's own pool
+assertions, which assume the cluster's slot rotation that the miter
+leaves free, are removed after elaboration, with a selection that must
+find them. All six bounded runs (48 cycles) and inductions passed
+(84 to 182 s of processor time each), and ``make formal-mutants-bad``
+still finds mutant 103 apart from the tile (at step 67). Of the eight mutants drawn in the
 changed files (torp_tile_queues.sv, torp_tile_lane.sv, torp_tile.sv),
 all were caught or hung the bench (mutant 5, the forward valid held off
 by a mode stuck at back-projection). No new survivor in the pool or the
