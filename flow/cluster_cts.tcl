@@ -63,9 +63,20 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format full_clo
     > $results/reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 > $results/reports/cts_hold.rpt
 report_clock_skew > $results/reports/cts_skew.rpt
-set tile_clocks  [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == torp_tile" *] -filter "name == clk_core"]]
-set root_gates   [get_cells -of_objects [get_pins -of_objects $tile_clocks -filter "direction == output"]]
-set gate_enables [get_pins -of_objects $root_gates -filter "name == ENA"]
+# Each tile's clock pin is driven by its root gate, or by buffers that
+# the tree builder put after it: walk back through them to the gate.
+set gate_enables {}
+foreach tile_clock [get_pins -of_objects [get_cells -filter "ref_name == torp_tile" *] -filter "name == clk_core"] {
+    set net [get_nets -of_objects $tile_clock]
+    while 1 {
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        if {![string match BUF* [get_property $driver ref_name]]} break
+        set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    set enable [get_pins -of_objects $driver -filter "name == ENA"]
+    if {![llength $enable]} { error "clock of [get_full_name $tile_clock] comes from [get_full_name $driver], not a clock gate" }
+    lappend gate_enables {*}$enable
+}
 report_checks -path_delay max -corner slow -to $gate_enables -group_path_count 100 -format end \
     > $results/reports/cts_gating.rpt
 report_checks -path_delay min -corner fast -to $gate_enables -group_path_count 100 -format end \
