@@ -14,17 +14,19 @@ torp_tile.BLACKBOX        :=
 torp_tile.KEEP_MIN_SIZE   := 200
 
 # Floorplan
-# Routing grew the cells 6.2% over the scan netlist (R27: 5572.7 to
-# 5919 um2), so the outline allows for 6%. That gives a die of 94.18 x
-# 113.40 um (10,680 um2) and about 57.8% routed utilization.
+# The outline is derived from the scan netlist: its cell area, grown by
+# what the tree and repair add, at the target utilization of the routed
+# tile. Release 1.1's routed tile grew 5.9% over its scan netlist (R55:
+# 5493.5 to 5817.4 um2), so the growth of 6% stands. From release 1.1's
+# netlist that gives a die of about 93.53 x 112.32 um (10,505 um2) and
+# about 57.8% routed utilization. DIE_WIDTH and DIE_HEIGHT, when set,
+# fix the die instead; release 1.1 held release 1.0's 94.176 x 113.400.
 torp_tile.UTILIZATION     := 0.58
 torp_tile.GROWTH          := 0.06
 torp_tile.ASPECT          := 1.2
 torp_tile.CORE_MARGIN     := 1.08
-# Release 1.1 keeps release 1.0's outline, which the lines above gave
-# from 1.0's scan netlist
-torp_tile.DIE_WIDTH       := 94.176
-torp_tile.DIE_HEIGHT      := 113.400
+torp_tile.DIE_WIDTH       :=
+torp_tile.DIE_HEIGHT      :=
 
 # Pins
 torp_tile.PIN_LAYER       := M5
