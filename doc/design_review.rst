@@ -458,6 +458,32 @@ that chip integration takes. The faults found are listed below.
        outline, below the window (a listed miss, runs/r55).
      - routed tile utilization by check-utilization and the die-area
        goal at sign-off (runs/r55)
+   * - R45
+     - A tile die-area ceiling of 10,600 um2, justified by the window's
+       lower edge, which check-utilization already guards, would leave
+       little room at the upper edge: the floorplan rule crosses it at
+       7.0% growth (93.96 x 112.86 um, 10,604 um2), and no outline under
+       it holds at 59% a routed tile grown 9.1% over its scan netlist.
+       Specification 8 still planned for 8 to 24% growth, at which the
+       rule gives 10,704 um2.
+     - moderate
+     - The tile's ceiling is 10,650 um2, sized for the upper edge: the
+       rule stays under it up to about 7% growth, and the largest
+       outline under it holds 9.3% growth at 59%, against 5.9%
+       measured. The specification gives the measured growth (6.2% in
+       release 1.0, 5.9% in 1.1).
+     - tile floorplan stage line (scan area, growth, die, core);
+       check-utilization on the routed tile; the die-area goal at
+       sign-off of both levels (runs/r57)
+   * - R46
+     - The cluster's die-area ceiling of 169,500 um2 caps the channels
+       between tiles at about 11 um on a square die, tighter than the
+       12 um that the specification allows.
+     - minor
+     - The specification states the cap that the ceiling implies; the
+       planned channels are about 10.15 um.
+     - channel widths in check-utilization; the cluster's die-area goal
+       at sign-off (runs/r57)
 
 4 Coverage as run
 =================
@@ -548,4 +574,8 @@ R42     drain on RTL and on both netlists (runs/r54, runs/r55)
 R43     drain on RTL and on both netlists (runs/r54, runs/r55)
 R44     check-utilization (fails at 56.8%, below 58% within one
         point) and the die-area goal (passes, 10,680 um2) (runs/r55)
+R45     tile floorplan stage line, check-utilization and the die-area
+        goals of both levels (runs/r57)
+R46     channel widths in check-utilization, the cluster's die-area
+        goal (runs/r57)
 ======  ===============================================================
