@@ -226,3 +226,19 @@ grid-report-bad:
 	$(call expect_failure,$(subst $(GRID_BUILD)/tile,$(CHECKS_BUILD)/bad/grid,$(grid_tile)) \
 	  PEAK_SAIF=$(CHECKS_BUILD)/bad/activity_bad.saif IDLE_SAIF=$(CHECKS_BUILD)/bad/activity_bad.saif \
 	  $(PNR) scripts/grid_report.tcl > $(CHECKS_BUILD)/bad/grid.log 2>&1,$(CHECKS_BUILD)/bad/grid.rpt,grid-report)
+
+# ----------------------------------------------------------------------
+# Cells by what added them
+# ----------------------------------------------------------------------
+
+# A report, not a check: each level's standard cells at every stage, by
+# the step that added them, in count and area. Hardened tiles and SRAMs
+# are left out at the top.
+.PHONY: cell-growth
+cell-growth:
+	@mkdir -p $(CHECKS_BUILD)
+	@for design in torp_tile torp_cluster; do \
+	  python3 scripts/cell_growth.py $(BUILD)/flow/$$design --lef $(CELL_LEFS) --skip torp_tile $(SRAM_NAMES) \
+	    > $(CHECKS_BUILD)/cell_growth_$$design.txt || exit 1; \
+	  echo "== $$design"; cat $(CHECKS_BUILD)/cell_growth_$$design.txt; \
+	done
