@@ -209,9 +209,13 @@ class Labeller:
             middle_x = sum(x for x, _ in inside) / len(inside)
             middle_y = sum(y for _, y in inside) / len(inside)
             anchor = None
-            for x, y in sorted(inside, key=lambda point: math.hypot(point[0] - middle_x, point[1] - middle_y)):
+            # The densest part's cells first, then the unit's others,
+            # nearest its middle first, where a label already covers
+            # the densest part
+            by_distance = lambda point: math.hypot(point[0] - middle_x, point[1] - middle_y)
+            for x, y in sorted(inside, key=by_distance) + sorted(points, key=by_distance):
                 row, column = self.bins(x, y)
-                if not self.leader_blocked[min(row, self.rows - 1), min(column, self.columns - 1)]:
+                if not self.leader_blocked[min(max(row, 0), self.rows - 1), min(max(column, 0), self.columns - 1)]:
                     anchor = db.DPoint(x, y)
                     break
             if anchor is None:
