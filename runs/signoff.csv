@@ -9,17 +9,17 @@ torp_cluster,bench_fwd_window_weights_per_cycle,21.69
 torp_cluster,bench_idle_end_ns,5703
 torp_cluster,bench_idle_resume_cycles,0
 torp_cluster,bench_idle_start_ns,3802
-torp_cluster,cell_area_um2,9283.51
-torp_cluster,core_area_um2,166484
-torp_cluster,die_area_um2,170028
+torp_cluster,cell_area_um2,9467.25
+torp_cluster,core_area_um2,163938
+torp_cluster,die_area_um2,167454
 torp_cluster,excepted_endpoints,460
 torp_cluster,exceptions,32
-torp_cluster,hold_slack_ns,0.010936
+torp_cluster,hold_slack_ns,0.009721
 torp_cluster,max_delays_ns,7.172
 torp_cluster,period_ns,0.937
-torp_cluster,power_mw,258.506
-torp_cluster,setup_slack_ns,0.067386
-torp_cluster,synth_cells,46329
+torp_cluster,power_mw,259.319
+torp_cluster,setup_slack_ns,0.018346
+torp_cluster,synth_cells,46332
 torp_cluster,timed_endpoints,53412
 torp_cluster,wire_length_um,1.40955e+06
 torp_tile,bench_bp_weights_per_cycle,15.44
@@ -32,15 +32,15 @@ torp_tile,bench_fwd_window_weights_per_cycle,21.69
 torp_tile,bench_idle_end_ns,5703
 torp_tile,bench_idle_resume_cycles,0
 torp_tile,bench_idle_start_ns,3802
-torp_tile,cell_area_um2,5775.28
-torp_tile,core_area_um2,10235.9
-torp_tile,die_area_um2,10679.6
+torp_tile,cell_area_um2,5808.42
+torp_tile,core_area_um2,10065.1
+torp_tile,die_area_um2,10505.1
 torp_tile,excepted_endpoints,0
 torp_tile,exceptions,2
-torp_tile,hold_slack_ns,0.009754
+torp_tile,hold_slack_ns,0.011639
 torp_tile,period_ns,0.937
-torp_tile,power_mw,14.6793
-torp_tile,setup_slack_ns,0.028456
+torp_tile,power_mw,14.6687
+torp_tile,setup_slack_ns,0.027452
 torp_tile,synth_cells,34848
 torp_tile,timed_endpoints,28352
-torp_tile,wire_length_um,191068
+torp_tile,wire_length_um,192556
