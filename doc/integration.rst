@@ -18,9 +18,14 @@ clocks of their own. Power enters only through bumps on M9.
 The function, ports and registers are defined in the *Tube-of-Response
 Projector Cluster* specification and the *Projector Cluster Interface*.
 This document gives what the die needs to place, feed, clock, reset and
-test the block. Every figure names the layout it was measured on. The
-layouts of both levels are those built from a clean checkout of commit
-310e118, called below the final layout of commit 310e118.
+test the block. Every figure names the layout it was measured on.
+Sections 1 and 2.1 give release 1.2's outline, pins, layers and bumps,
+from the layouts of both levels built from a clean checkout of commit
+2db4dd8, called below the final layout of commit 2db4dd8 (runs R57 and
+R58). The other measured figures (clock insertion, port budgets, scan)
+are those of release 1.0's layouts, built from a clean checkout of
+commit 310e118 and called below the final layout of commit 310e118;
+they were not measured again on release 1.1 or 1.2.
 
 1 Outline
 =========
@@ -28,46 +33,50 @@ layouts of both levels are those built from a clean checkout of commit
 1.1 Size and placement of the parts
 -----------------------------------
 
-The outline of the final layout of commit 310e118 is listed below, from
-its DEF.
+The outline of the final layout of commit 2db4dd8 is listed below, from
+its DEF and the tile's.
 
 ====================  ==================================================
 item                  value
 ====================  ==================================================
-die                   412.128 x 412.560 um (0.1700 mm2)
-core                  407.808 x 408.240 um, 2.16 um from every edge
-tile                  94.176 x 113.400 um, eight instances
-north row             ``u_tile0`` to ``u_tile3`` at y = 296.976 um, R0
+die                   409.104 x 409.320 um (0.1675 mm2)
+core                  404.784 x 405.000 um, 2.16 um from every edge
+tile                  93.528 x 112.320 um abstract, eight instances
+tile pins             438 signal pins on the tile's bottom edge, M5,
+                      x = 4.812 to 88.716 um at 0.192 um; supply pins
+                      are the tile's M6 straps
+north row             ``u_tile0`` to ``u_tile3`` at y = 294.816 um, R0
 south row             ``u_tile4`` to ``u_tile7`` at y = 2.16 um, MX
-tile columns          x = 2.16, 106.704, 211.248 and 315.792 um
-channels              10.368 um between the tiles of a row
-spine                 y = 115.56 to 296.976 um, between the rows
-SRAM block            x = 100.224 to 367.936 um, y = 164.16 to 248.448 um
+tile columns          x = 2.16, 105.84, 209.52 and 313.2 um
+channels              10.152 um between the tiles of a row
+spine                 y = 114.48 to 294.816 um, between the rows
+SRAM block            x = 98.064 to 365.776 um, y = 162.528 to 246.816 um
 ====================  ==================================================
 
 Each tile's pin edge faces the spine. The eight accumulator SRAMs
-(256x128) stand in one row with their lower edge at y = 164.16 um, and
+(256x128) stand in one row with their lower edge at y = 162.528 um, and
 the eight image SRAMs (256x64) stand between them in four stacks of two,
-banks 0 and 1 in the first. The die area of 170,027 um2 is within the
-173,000 um2 goal of the sign-off limits.
+banks 0 and 1 in the first. The die area of 167,454 um2 is within the
+goal of at most 169,500 um2 of the sign-off limits. Release 1.0 and 1.1
+had a die of 412.128 x 412.560 um with a tile of 94.176 x 113.400 um.
 
 1.2 Pins
 --------
 
 The block has 887 signal pins and no supply pins. The table below
 counts them per edge and layer in the DEF of the final layout of commit
-310e118. Spans are those of the pin centres.
+2db4dd8. Spans are those of the pin centres.
 
 =====  =====  ====  ==========================  ============================================
 edge   layer  pins  span and pitch              interfaces
 =====  =====  ====  ==========================  ============================================
-west   M4     304   y = 177.180 to 235.356 um,  event input, register port, 1687 access,
+west   M4     304   y = 175.596 to 233.772 um,  event input, register port, 1687 access,
                     0.192 um                    scan, ``clk_cfg``, ``tck``, the three resets
-east   M4     66    y = 200.028 to 212.508 um,  forward results
+east   M4     66    y = 198.444 to 210.924 um,  forward results
                     0.192 um
-south  M7     516   x = 24.784 to 387.344 um,   image load and accumulator unload
+south  M7     516   x = 23.248 to 385.808 um,   image load and accumulator unload
                     0.704 um
-north  M5     1     x = 206.076 um              ``clk_core``, in the centre channel
+north  M5     1     x = 204.540 um              ``clk_core``, in the centre channel
 =====  =====  ====  ==========================  ============================================
 
 The image port pins spread over the whole south edge, and their wires
@@ -81,7 +90,7 @@ point.
 The tiles route M1 to M6 inside their outlines. The top routes signals
 on M2 to M7 and crosses the tiles on M7. M8 and M9 carry only the
 cluster's supply grid. The use of each layer in the final layout of
-commit 310e118 is listed below, with the strap pitch of each net.
+commit 2db4dd8 is listed below, with the strap pitch of each net.
 
 =====  =======  ==================================================  ===================================
 layer  signals  supply                                              pins
@@ -93,17 +102,17 @@ M4     yes      SRAM supply pins                                    west and eas
 M5     yes      straps of 0.12 um at 8.64 um, 2.16 um at SRAMs      ``clk_core``, tile signal pins
 M6     yes      straps of 0.288 um at 8.64 um                       tile supply pins
 M7     yes      straps of 0.544 um at 5.4 um                        south edge
-M8     no       82 horizontal straps of 1.6 um, pairs at 10 um
+M8     no       81 horizontal straps of 1.6 um, pairs at 10 um
 M9     no       144 vertical straps of 1.8 um, VDD and VSS
                 interleaved at 1 um spacing, pairs at 5.6 um
 =====  =======  ==================================================  ===================================
 
 M1 carries only short pin access wires. Inside each tile, M5 holds 32
-straps of each net, 0.12 um wide at 2.88 um (eight pairs a lane
-column), and M6 holds straps of 0.288 um at 4.352 um, from the tile's
-DEF of the same commit.
+straps of each net, 0.12 um wide at 2.832 um (eight pairs a lane
+column), and M6 holds 25 straps of each net, 0.288 um wide at
+4.352 um, from the tile's DEF of the same commit.
 
-The straps take 31.8% of M8 and 62.9% of M9, and the cluster draws
+The straps take 31.0% of M8 and 61.3% of M9, and the cluster draws
 nothing above M9. The chip can route across the block on M8 in the
 5.8 um between strap pairs. M9 leaves no room for the chip's signals,
 since the gaps between its straps are the 1 um that straps of that
@@ -120,7 +129,7 @@ centred on the die, with VDD and VSS alternating in a checkerboard.
 Each bump feeds the M9 straps of its own net under its 16 um pad. The
 pattern is listed below, from the bump feed points of the sign-off
 configuration, which match those that the power grid stage wrote for
-the final layout of commit 310e118.
+the final layout of commit 2db4dd8.
 
 ==========================  ==============================================
 item                        value
@@ -128,7 +137,7 @@ item                        value
 pitch                       50 um in x and y
 array                       8 x 8, 64 bumps
 bumps per rail              32 VDD, 32 VSS
-first bump                  VDD at x = 31.064 um, y = 31.280 um
+first bump                  VDD at x = 29.552 um, y = 29.660 um
 rail of bump (i, j)         VDD where i + j is even, VSS where it is odd
 pad                         16 um
 feed layer                  M9

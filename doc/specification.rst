@@ -1102,28 +1102,62 @@ bounds it at 346.3.
 The tile outline is 1 : 1.2 (width : height) at 58% utilization,
 counted as standard cells with taps, clock tree and repair buffers,
 without fill or decap, over the core of the routed tile. The plan
-expected about 70 x 84 um. The frozen RTL's tile synthesizes to 5,046
-um2 of cells, 5,573 um2 once its flops are scan flops, and routing
-added 6.2% to that (R27), so the outline is fixed from the scan netlist
-with a growth of 6%. The core is 92.02 x 111.24 um (10,236 um2), inside
-a margin of 1.08 um, and the die is 94.18 x 113.40 um (10,680 um2,
-within the goal of 10,700 um2). The routed tile holds 5,921 um2 of
-cells, 57.8% of the core.
+expected about 70 x 84 um. The floorplan derives the outline from the
+scan netlist: its cell area once every flop is a scan flop, times one
+plus the growth that routing adds, over 0.58, at 1 : 1.2, inside a core
+margin of 1.08 um, with the width in pairs of sites (0.108 um) and the
+height in pairs of rows (0.54 um).
+
+Release 1.0's tile synthesized to 5,046 um2 of cells, 5,573 um2 as a
+scan netlist, and routing added 6.2% to that (R27), which gave a die of
+94.18 x 113.40 um (10,680 um2). Release 1.1 kept that outline, but its
+netlist is smaller (4,984.3 um2, 5,493.5 um2 as a scan netlist with
+6,984 flops), and its routed tile held 5,817.4 um2, 5.9% over the scan
+netlist and 56.8% of the core (R55), outside the window. Release 1.2
+derives the outline again from release 1.1's netlist with the growth of
+6%: a core of 91.37 x 110.16 um (10,065 um2) and a die of
+93.53 x 112.32 um (10,505 um2), within the goal of at most 10,650 um2.
+The routed tile holds 5,850.2 um2 of cells and taps, 6.5% over the scan
+netlist and 58.1% of the core (R57).
+
+The goal is a ceiling sized for the window's upper edge. The rule stays
+under it for growth up to about 7% (93.96 x 112.86 um, 10,604 um2), and
+the largest outline under it in pairs of sites and rows (94.07 x 112.86
+um, 10,617 um2) holds, at 59%, routed cells up to about 9.3% above the
+scan netlist. Measured growth has been 6.2% (release 1.0), 5.9% (1.1)
+and 6.5% (1.2). Beyond 7%, the growth setting is lowered or the
+rounding chosen by hand, so that utilization lands in the window under
+the ceiling.
+
+The tile's 438 signal pins stand on the spine-facing edge on M5, in the
+fixed order, at the widest pitch on the 0.048 um track that the edge
+less 1 um at each end holds: 0.192 um on the 93.53 um edge, as on the
+94.18 um edge before, so only their absolute positions move. The tile's
+grid keeps eight M5 strap pairs a lane column and M6 straps at
+4.352 um; the number of straps follows the width.
 
 The cluster's outline follows from the tile. Two rows of four tiles
 stand on either side of the spine. The tile pitch is rounded up to
-0.432 um (a whole number of sites and M5 tracks), which leaves 10.37 um
-channels between tiles, and 10 um channels part each tile row from the
-spine's logic bands, within the 12 um allowed. The die is
-412.13 x 412.56 um (170,027 um2, within the goal of 173,000 um2). The
-table lists the outline of each level.
+0.432 um (a whole number of sites and M5 tracks), 103.68 um, which
+leaves 10.15 um channels between tiles, and 10 um channels part each
+tile row from the spine's logic bands, within the 12 um allowed. The
+die is 409.10 x 409.32 um (167,454 um2, within the goal of at most
+169,500 um2); the spine is 160.36 um high, with logic bands of 38.18 um.
+The cluster's goal holds the tile pitch to about 104.7 um on a square
+die, so the channels between tiles are at most about 11 um, tighter than
+the 12 um allowed. The bump array keeps its 50 um pitch and the VDD and
+VSS checkerboard, eight by eight, centred on the die. The table lists
+the outline of each level.
 
-=======  ====================  ==============  ===========
+=======  ====================  ==============  ==================
 level    die                   die area        goal
-=======  ====================  ==============  ===========
-tile     94.18 x 113.40 um     10,680 um2      10,700 um2
-cluster  412.13 x 412.56 um    170,027 um2     173,000 um2
-=======  ====================  ==============  ===========
+=======  ====================  ==============  ==================
+tile     93.53 x 112.32 um     10,505 um2      at most 10,650 um2
+cluster  409.10 x 409.32 um    167,454 um2     at most 169,500 um2
+=======  ====================  ==============  ==================
+
+Release 1.0 and 1.1 had a tile of 94.18 x 113.40 um (10,680 um2) and a
+cluster of 412.13 x 412.56 um (170,027 um2), with 10.37 um channels.
 
 9.6 Cell counts
 ---------------
@@ -1138,25 +1172,31 @@ synthesis netlist, and placed counts are the standard cells of the
 routed layout without fill, decap and taps. Tiles and SRAMs are not
 counted at the top.
 
-The counts below are those of release 1.1's final layouts, R55 (tile)
-and R56 (cluster), with release 1.0's (R52, R53) beside them.
-Synthesized counts are sign-off's (synth_cells in runs/signoff.csv).
+The counts below are those of release 1.2's final layouts, R57 (tile)
+and R58 (cluster), with release 1.1's (R55, R56) beside them.
+Synthesized counts are sign-off's (synth_cells in runs/signoff.csv);
+placed counts are ``make cell-growth``'s, which leaves out the 24 tiles
+and SRAMs at the top (release 1.1's top counted them, 63,259, or 63,235
+without them).
 
 ===========  ===============  ===========  =======  ===========  =======
-unit         planned          release 1.1             release 1.0
+unit         planned          release 1.2             release 1.1
 -----------  ---------------  --------------------  --------------------
 ..                            synthesized  placed   synthesized  placed
 ===========  ===============  ===========  =======  ===========  =======
-tile         26,000           34,848       37,722   35,025       38,377
-8 tiles      208,000          278,784      301,776  280,200      307,016
-top's own    17,000 (34,000)  46,329       63,259   46,303       64,142
-cluster      225,000          325,113      365,035  326,503      371,158
+tile         26,000           34,848       38,223   34,848       37,722
+8 tiles      208,000          278,784      305,784  278,784      301,776
+top's own    17,000 (34,000)  46,332       65,404   46,329       63,235
+cluster      225,000          325,116      371,188  325,113      365,011
 ===========  ===============  ===========  =======  ===========  =======
 
-The cluster therefore holds about 365,000 placed cells, 1.62 times the
-planned 225,000. The differences have the causes listed below, with
-release 1.1's counts (scripts/count_cells.py and scripts/cell_growth.py
-on R55 and R56). Earlier layouts (R27, R32) held 395,069 placed cells.
+The cluster therefore holds about 371,000 placed cells, 1.65 times the
+planned 225,000. The RTL is release 1.1's; the top's three more
+synthesized cells come from synthesis timed against the new tile's
+views. The differences have the causes listed below, with release
+1.2's counts (scripts/count_cells.py and ``make cell-growth`` on R57
+and R58). Earlier layouts held 395,069 placed cells (R27, R32),
+371,158 (release 1.0) and 365,035 (release 1.1, macros counted).
 
 =========  ===========  ==============================================
 unit       step         cause
@@ -1169,11 +1209,15 @@ tile       synthesis    Logic and flops come to 26,144 cells, as
                         has 237 flops fewer than release 1.0, since the
                         forward weights no longer wait five cycles for
                         the returned word.
-tile       layout       The flow added 1,570 setup repair buffers, 397
-                        repair cells of logic, 668 hold buffers, 436
-                        port buffers, 209 clock buffers and 260 fanout
-                        buffers, and removed 674 of the synthesized
-                        cells (2,874 cells net).
+tile       layout       The flow added 1,602 setup repair buffers, 344
+                        repair cells of logic, 1,110 hold buffers, 436
+                        port buffers, 208 clock buffers, 272 fanout
+                        buffers and 7 slew and load buffers, and removed
+                        604 of the synthesized cells (3,375 cells net).
+                        Release 1.1's tile in release 1.0's outline held
+                        668 hold buffers; in the smaller outline the
+                        repair after detailed routing added 410 of the
+                        1,110.
 top        synthesis    The top has 11,359 flops against the 8,200 of
                         the review. The eight coalescing buffers take
                         20,840 cells (5,912 flops), the rest of the bank
@@ -1181,14 +1225,20 @@ top        synthesis    The top has 11,359 flops against the 8,200 of
                         and return rotators 5,086 and the dispatcher
                         3,743. Registering the spine inputs at each bank
                         (R25) added about 6,600 cells.
-top        layout       The placed top holds 10,902 setup repair
-                        buffers, 795 repair cells of logic, 2,933 hold
-                        buffers, 1,179 clock buffers, 574 port buffers,
-                        507 fanout buffers, 505 wire length buffers and
-                        210 slew and load buffers, and the flow removed
-                        699 of the synthesized cells (16,906 cells net,
-                        counted by scripts/cell_growth.py from the
-                        synthesis netlist's 46,353 instances).
+top        layout       The placed top holds 10,855 setup repair
+                        buffers, 939 repair cells of logic, 4,838 hold
+                        buffers, 1,302 clock buffers, 574 port buffers,
+                        528 fanout buffers, 458 wire length buffers and
+                        285 slew and load buffers, and the flow removed
+                        707 of the synthesized cells (19,072 cells net,
+                        counted by ``make cell-growth`` from the
+                        synthesis netlist's 46,332 standard cells;
+                        runs/r57 gives the areas). Release 1.1's top
+                        held 2,933 hold buffers: the hold repair at
+                        global routing met 320 failing endpoints against
+                        94 and added 3,273 buffers against 1,317, most
+                        of them on the banks' paths between the
+                        coalescers and the SRAMs.
                         R32's top held 17,604 slew and load buffers
                         from a repair after global route with a 20%
                         slew and 10% load margin; the repair without
