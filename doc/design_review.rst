@@ -474,7 +474,7 @@ that chip integration takes. The faults found are listed below.
        release 1.0, 5.9% in 1.1).
      - tile floorplan stage line (scan area, growth, die, core);
        check-utilization on the routed tile; the die-area goal at
-       sign-off of both levels (runs/r57)
+       sign-off of both levels
    * - R46
      - The cluster's die-area ceiling of 169,500 um2 caps the channels
        between tiles at about 11 um on a square die, tighter than the
@@ -483,7 +483,7 @@ that chip integration takes. The faults found are listed below.
      - The specification states the cap that the ceiling implies; the
        planned channels are about 10.15 um.
      - channel widths in check-utilization; the cluster's die-area goal
-       at sign-off (runs/r57)
+       at sign-off
 
 4 Coverage as run
 =================
@@ -573,9 +573,12 @@ R41     make tile-paths at placement and on the routed tile, the pool's
 R42     drain on RTL and on both netlists (runs/r54, runs/r55)
 R43     drain on RTL and on both netlists (runs/r54, runs/r55)
 R44     check-utilization (fails at 56.8%, below 58% within one
-        point) and the die-area goal (passes, 10,680 um2) (runs/r55)
-R45     tile floorplan stage line, check-utilization and the die-area
-        goals of both levels (runs/r57)
-R46     channel widths in check-utilization, the cluster's die-area
-        goal (runs/r57)
+        point) and the die-area goal (passes, 10,680 um2) (runs/r55);
+        in release 1.2's outline check-utilization passes at 58.1%
+        (runs/r57)
+R45     tile floorplan stage line (5,493.5 um2, 6%, die 93.528 x
+        112.320 um), check-utilization (58.1%) and the die-area goals
+        of both levels (10,505 and 167,454 um2) (runs/r57)
+R46     channel widths in check-utilization (10.15 um), the cluster's
+        die-area goal (167,454 um2) (runs/r57)
 ======  ===============================================================

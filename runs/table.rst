@@ -65,6 +65,10 @@ R54    2026-12-24  991f47d  tile     detail place  +16.2     0.0         -7.6   
 R55    2026-12-24  85be9eb  tile     final         +24.2     0.0         +10.2     0         0      5817       37722
 R56    2026-12-24  85be9eb  cluster  detail place  -37.1     -37.1       +3.7      n/a       n/a    111589     59489
 R56    2026-12-24  85be9eb  cluster  final         +57.5     0.0         +10.6     3         0      112030     63259
+R57    2026-12-24  2db4dd8  tile     detail place  +15.6     0.0         -7.3      n/a       n/a    5712       37025
+R57    2026-12-24  2db4dd8  tile     final         +23.2     0.0         +11.9     0         0      5850       38223
+R58    2026-12-24  2db4dd8  cluster  detail place  +6.7      0.0         +3.6      n/a       n/a    110206     59666
+R58    2026-12-24  2db4dd8  cluster  final         +6.0      0.0         +10.5     2         0      110816     65428
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -129,4 +133,8 @@ R54           ``r54_weights_at_read.rst``: release 1.1 (forward weights
               placement and routing, mutants and cells
 R55, R56      ``r55_release11.rst``: ``make signoff`` of release 1.1 from a
               clean checkout with the lock check run, and the release runs
+R57, R58      ``r57_release12.rst``: release 1.2, the tile outline derived
+              from release 1.1's netlist; ``make signoff`` from a clean
+              checkout of 2db4dd8 with the lock check run, the release
+              runs, the worst drop's place and the top's cells by step
 ============  ==================================================================
