@@ -137,4 +137,6 @@ R57, R58      ``r57_release12.rst``: release 1.2, the tile outline derived
               from release 1.1's netlist; ``make signoff`` from a clean
               checkout of 2db4dd8 with the lock check run, the release
               runs, the worst drop's place and the top's cells by step
+R59           ``r59_power_baseline.rst``: the top's power on R58's layouts
+              by group, unit and window, and the SRAMs' by window
 ============  ==================================================================

@@ -119,55 +119,129 @@ check-reset-x-netlist: $(SIMCHECK_CELLS)
 	  [ $$status -eq 0 ] && grep -q '^RESET X PASS' $(call RESET_DIR,netlist)/sim.log
 
 # ----------------------------------------------------------------------
-# Activity of the idle and workload windows
+# Activity of the idle, workload and forward windows
 # ----------------------------------------------------------------------
 
-# The cluster bench runs its idle and workload runs on the final
-# netlists. A first pass of each finds its window, with a monitor on the
-# tiles' gated clock pins in the idle run. A second pass writes the
-# activity of the window and stops at its end. The idle check and the
-# grid report both take their power from these files.
+# The cluster bench runs its idle, workload and sustained forward runs
+# on the final netlists. A first pass of each finds its window, with a
+# monitor on the tiles' gated clock pins in the idle run and one on the
+# bench's measured period in the forward run. A second pass writes the
+# activity of the window and stops at its end. The idle check, the grid
+# report and the power breakdown take their power from these files.
 ACTIVITY_DIR      ?= $(SIMCHECK_BUILD)/activity
 IDLE_BENCH        := rtl/torp_pkg.sv model/torp_model.sv tb/torp_cluster_tb.sv
 activity_scopes   := torp_cluster_tb.dut $(foreach t,$(SIMCHECK_TILES),torp_cluster_tb.dut.u_tile$(t))
 activity_files     = $(SIMCHECK_CELLS) $(SIMCHECK_SRAMS) $(ACTIVITY_DIR)/torp_tile.v $(ACTIVITY_DIR)/torp_cluster.v $(IDLE_BENCH)
 figure             = $$(sed -n 's/^FIGURE $(2) //p' $(1) | head -1)
 
+# Bench test, monitor and the figures that open and close each window
+window_test.idle         := idle
+window_test.workload     := workload
+window_test.forward      := forward_sustained
+window_monitor.idle      := resume_monitor
+window_monitor.forward   := forward_monitor
+window_start.idle        := idle_start_ns
+window_start.workload    := bp_window_start_ns
+window_start.forward     := fwd_sustained_start_ns
+window_end.idle          := idle_end_ns
+window_end.workload      := bp_window_end_ns
+window_end.forward       := fwd_sustained_end_ns
+
+# Both passes of one window, in a subshell of its own: activity_window,WINDOW
+define activity_window
+	( log=$(ACTIVITY_DIR)/net_$(1).log; \
+	  $(call sim_gate,torp_cluster_tb $(window_monitor.$(1)),$(activity_scopes), \
+	    $(activity_files) $(patsubst %,tests/%.sv,$(window_monitor.$(1))),+test=$(window_test.$(1)),$$log); \
+	  grep -hE '^(RESUME|IDLE|FORWARD|FIGURE|BENCH)' $$log; \
+	  grep -q '^BENCH PASS' $$log || { echo "the bench failed on the netlist in the $(1) run"; exit 1; }; \
+	  ! grep -q 'WINDOW FAIL' $$log || exit 1; \
+	  start=$(call figure,$$log,$(window_start.$(1))); end=$(call figure,$$log,$(window_end.$(1))); \
+	  [ -n "$$start" ] && [ -n "$$end" ] && [ "$$end" -gt "$$start" ] \
+	    || { echo "no $(1) window in the netlist run (from '$$start' to '$$end' ns)"; exit 1; }; \
+	  echo "== activity of the $(1) window $$start to $$end ns"; \
+	  $(call sim_gate,torp_cluster_tb,$(activity_scopes),$(activity_files), \
+	    +test=$(window_test.$(1)) $(call sim_activity,$(ACTIVITY_DIR)/$(1).saif,torp_cluster_tb.dut,$${start}000,$${end}000), \
+	    $(ACTIVITY_DIR)/saif_$(1).log); \
+	  [ -s $(ACTIVITY_DIR)/$(1).saif ] || { echo "no activity written for the $(1) window"; exit 1; }; \
+	  python3 scripts/saif_pins.py $(ACTIVITY_DIR)/$(1).saif $(ACTIVITY_DIR)/$(1)_pins.saif \
+	    --scope torp_cluster_tb/dut --netlist $(ACTIVITY_DIR)/torp_cluster.v \
+	    --block torp_tile=$(ACTIVITY_DIR)/torp_tile.v > $(ACTIVITY_DIR)/pins_$(1).log 2>&1 \
+	    || { tail -5 $(ACTIVITY_DIR)/pins_$(1).log; exit 1; }; \
+	  tail -1 $(ACTIVITY_DIR)/pins_$(1).log; \
+	  echo "$(1) $$start $$end" > $(ACTIVITY_DIR)/window_$(1).txt )
+endef
+
 .PHONY: netlist-activity
 netlist-activity: $(ACTIVITY_DIR)/windows.txt
 
+# Two netlist runs at a time: the idle and workload windows one after
+# the other beside the forward window, which runs longest
 $(ACTIVITY_DIR)/windows.txt: $(SIMCHECK_CELLS) $(SIMCHECK_TILE_V) $(SIMCHECK_CLUSTER_V) $(IDLE_BENCH) \
-                             tests/resume_monitor.sv scripts/saif_pins.py
+                             tests/resume_monitor.sv tests/forward_monitor.sv scripts/saif_pins.py
 	@$(call take_netlists,$(ACTIVITY_DIR),torp_tile torp_cluster)
 	@$(call take_layouts,$(ACTIVITY_DIR),torp_tile torp_cluster)
-	@echo "== torp_cluster idle and workload runs on the final netlists"
-	@( $(call sim_gate,torp_cluster_tb resume_monitor,$(activity_scopes),$(activity_files) tests/resume_monitor.sv, \
-	    +test=idle,$(ACTIVITY_DIR)/net_idle.log) ) & \
-	  ( $(call sim_gate,torp_cluster_tb,$(activity_scopes),$(activity_files),+test=workload,$(ACTIVITY_DIR)/net_workload.log) ) & \
-	  wait; \
-	  grep -hE '^(RESUME|IDLE|FIGURE|BENCH)' $(ACTIVITY_DIR)/net_idle.log $(ACTIVITY_DIR)/net_workload.log; \
-	  grep -h '^BENCH PASS' $(ACTIVITY_DIR)/net_idle.log $(ACTIVITY_DIR)/net_workload.log | wc -l | grep -qx 2 \
-	    || { echo "the bench failed on the netlist"; exit 1; }
-	@idle_start=$(call figure,$(ACTIVITY_DIR)/net_idle.log,idle_start_ns); idle_end=$(call figure,$(ACTIVITY_DIR)/net_idle.log,idle_end_ns); \
-	  work_start=$(call figure,$(ACTIVITY_DIR)/net_workload.log,bp_window_start_ns); \
-	  work_end=$(call figure,$(ACTIVITY_DIR)/net_workload.log,bp_window_end_ns); \
-	  [ -n "$$idle_start" ] && [ -n "$$idle_end" ] && [ -n "$$work_start" ] && [ -n "$$work_end" ] \
-	    || { echo "a window is missing from the netlist runs"; exit 1; }; \
-	  echo "== activity of the idle window $$idle_start to $$idle_end ns and the workload window $$work_start to $$work_end ns"; \
-	  ( $(call sim_gate,torp_cluster_tb,$(activity_scopes),$(activity_files), \
-	      +test=idle $(call sim_activity,$(ACTIVITY_DIR)/idle.saif,torp_cluster_tb.dut,$${idle_start}000,$${idle_end}000), \
-	      $(ACTIVITY_DIR)/saif_idle.log) ) & \
-	  ( $(call sim_gate,torp_cluster_tb,$(activity_scopes),$(activity_files), \
-	      +test=workload $(call sim_activity,$(ACTIVITY_DIR)/workload.saif,torp_cluster_tb.dut,$${work_start}000,$${work_end}000), \
-	      $(ACTIVITY_DIR)/saif_workload.log) ) & \
-	  wait; \
-	  [ -s $(ACTIVITY_DIR)/idle.saif ] && [ -s $(ACTIVITY_DIR)/workload.saif ] || { echo "no activity written"; exit 1; }; \
-	  for window in idle workload; do \
-	    python3 scripts/saif_pins.py $(ACTIVITY_DIR)/$$window.saif $(ACTIVITY_DIR)/$${window}_pins.saif \
-	      --scope torp_cluster_tb/dut --netlist $(ACTIVITY_DIR)/torp_cluster.v \
-	      --block torp_tile=$(ACTIVITY_DIR)/torp_tile.v | tail -1 || exit 1; \
-	  done; \
-	  printf 'idle %s %s\nworkload %s %s\n' $$idle_start $$idle_end $$work_start $$work_end > $@
+	@echo "== torp_cluster idle, workload and forward runs on the final netlists"
+	@{ $(call activity_window,idle) && $(call activity_window,workload); } & first=$$!; \
+	  $(call activity_window,forward) & second=$$!; \
+	  failed=0; wait $$first || failed=1; wait $$second || failed=1; \
+	  [ $$failed -eq 0 ] || { echo "the activity runs failed"; exit 1; }; \
+	  cat $(foreach window,idle workload forward,$(ACTIVITY_DIR)/window_$(window).txt) > $@
+
+# ----------------------------------------------------------------------
+# Power of the top by group, unit and window
+# ----------------------------------------------------------------------
+
+# A report with its own checks: the top's standard cells by power group
+# and by unit, and the SRAMs by their Liberty views, in each window, at
+# the typical corner on the final layout. The clocks of the functional
+# constraints are defined, so that report_power gives the clock network
+# as its Clock group. The target fails on a missing window or activity
+# file, a cell in no unit or in two, an unreadable group line, or sums
+# more than 0.1% from report_power's.
+POWER_DIR         ?= $(SIMCHECK_BUILD)/power
+POWER_TOLERANCE   := 0.001
+power_windows     := idle workload forward
+power_env          = THREADS=$(SIM_THREADS) POWER_DIR=$(1) POWER_SCOPE=torp_cluster_tb/dut \
+                     POWER_DB=$(ACTIVITY_DIR)/torp_cluster.odb POWER_SPEF=$(ACTIVITY_DIR)/torp_cluster.spef \
+                     POWER_LIBS="$(TYPICAL_LIBS) $(IDLE_LIBS.torp_cluster)" POWER_SDC=$(torp_cluster.SDC)
+
+# Both steps of the breakdown in a subshell, with one session of the
+# analysis a window: power_breakdown,OUT_DIR,ACTIVITY,WINDOWS
+define power_breakdown
+	( for window in $(power_windows); do \
+	  $(power_env) POWER_WINDOW=$$window POWER_SAIF=$(2)/$${window}_pins.saif \
+	    $(PNR) scripts/power_breakdown.tcl > $(1)/power_$$window.log 2>&1 \
+	    || { grep -E '^(Error|POWER)' $(1)/power_$$window.log | tail -5; \
+	         echo "POWER BREAKDOWN FAIL: the power analysis of the $$window window stopped"; exit 1; }; \
+	done; \
+	python3 scripts/power_table.py --dir $(1) --windows $(3) --tolerance $(POWER_TOLERANCE) \
+	  --out $(1)/power_breakdown.rst --figures $(1)/power_breakdown.figures )
+endef
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(ACTIVITY_DIR)/windows.txt
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@cp $(ACTIVITY_DIR)/run.txt $(ACTIVITY_DIR)/windows.txt $(POWER_DIR)/
+	@echo "== power of the top by group and unit"
+	@$(call power_breakdown,$(POWER_DIR),$(ACTIVITY_DIR),$(POWER_DIR)/windows.txt)
+
+# The breakdown must reject an idle activity file cut off half way and
+# an empty forward window
+POWER_BAD_DIR     := $(SIMCHECK_BUILD)/power_bad
+
+power-breakdown-bad: $(ACTIVITY_DIR)/windows.txt
+	@rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/activity $(POWER_BAD_DIR)/cut $(POWER_BAD_DIR)/empty
+	@for window in $(power_windows); do ln -s $(abspath $(ACTIVITY_DIR))/$${window}_pins.saif $(POWER_BAD_DIR)/activity/; done
+	@rm $(POWER_BAD_DIR)/activity/idle_pins.saif
+	@head -c $$(( $$(stat -c %s $(ACTIVITY_DIR)/idle_pins.saif) / 2 )) $(ACTIVITY_DIR)/idle_pins.saif \
+	  > $(POWER_BAD_DIR)/activity/idle_pins.saif
+	@if $(call power_breakdown,$(POWER_BAD_DIR)/cut,$(POWER_BAD_DIR)/activity,$(ACTIVITY_DIR)/windows.txt); then \
+	  echo "power-breakdown passed a cut activity file"; exit 1; fi
+	@sed 's/^\(forward \)\([0-9]*\) [0-9]*$$/\1\2 \2/' $(ACTIVITY_DIR)/windows.txt > $(POWER_BAD_DIR)/windows.txt
+	@grep -qE '^forward ([0-9]+) \1$$' $(POWER_BAD_DIR)/windows.txt || { echo "cannot empty the forward window"; exit 1; }
+	@if $(call power_breakdown,$(POWER_BAD_DIR)/empty,$(ACTIVITY_DIR),$(POWER_BAD_DIR)/windows.txt); then \
+	  echo "power-breakdown passed an empty window"; exit 1; fi
+	@echo "power-breakdown-bad: both bad inputs rejected, as they must be"
 
 # ----------------------------------------------------------------------
 # Idle power and resume
