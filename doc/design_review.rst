@@ -484,6 +484,105 @@ that chip integration takes. The faults found are listed below.
        planned channels are about 10.15 um.
      - channel widths in check-utilization; the cluster's die-area goal
        at sign-off
+   * - R47
+     - Nothing would wake a stopped spine for an image beat or a BIST
+       start at idle. After a load-mode write the cluster drains and the
+       spine stops; ``img_in_valid`` rises, ready stays low while the
+       spine is stopped, and no wake term sees the valid, so ready stays
+       low for ever. A BIST start set through the 1687 network at idle
+       would never see done.
+     - serious
+     - The spine's enable is registered on the free clock and raised by
+       the tile gates' conditions (clock-force bit included),
+       ``img_in_valid`` sampled by a free-running flop, an image port
+       that is not idle, a drain request (a BIST start from the 1687
+       network is one until BIST runs), BIST and the clear running, and
+       a pending core-domain access. ``img_in_ready`` is the free-running
+       ready register gated with the enable (valid at V0, accepted at
+       V2, specification 2.4).
+     - directed cases image_load_idle and bist_idle on RTL and the final
+       netlists; the RTL assertion that a beat offered at V0 finds the
+       spine running at V2, with a bad copy whose wake ignores
+       ``img_in_valid``
+   * - R48
+     - The spine could stop with a forward result held: with
+       ``fwd_ready`` low the east register holds one tile's result,
+       another tile hands over its last result and drops busy, the spine
+       stops, and when ready rises the output register gets no edge, so
+       the first result is taken again and the second never leaves.
+     - serious
+     - A result held in the arbiter and a descriptor waiting are wake
+       conditions, and the arbiter's valid bits and pointers stay on the
+       free clock; only its data registers are spine-clocked, through
+       load gates. Unload mode keeps the spine running, so a beat held
+       at ``img_out`` never meets a stopped clock.
+     - directed cases fwd_held_idle and unload_backpressure on RTL and
+       the final netlists; the RTL assertion that a held result finds
+       the spine running, with a bad copy whose stop condition forgets
+       held results
+   * - R49
+     - SRAM gate enables registered beside the gates would add a
+       register to the five-cycle read path: tile 0 at the west end owns
+       bank 7 in cycle 1, its request is captured at E1 beside tile 0,
+       rotated across the spine in cycle 1 and read at E2. An enable
+       registered from the rotated request would move the read to E3
+       and the lane input to E6.
+     - serious
+     - The read keeps five cycles. Each bank has an access flag, loaded
+       at E1 from the owning tile's request valid through the slot
+       rotation, in parallel with the tile-port register; the image port
+       strobes and the coalescer's retire state are already registers,
+       and the registered BIST level holds the macro gates open.
+     - the bench on RTL and the final netlist with every throughput
+       figure compared with release 1.2's; the RTL assertions that the
+       access flag equals the rotated request valid, that every access
+       gets its edge and that an edge comes only with an access or BIST;
+       every SRAM gate's enable reported by name after the tree
+   * - R50
+     - The idle SRAM target (at most 5 mW) is met by the spine gate
+       alone, since the macros lie below it, so a stuck-open or missing
+       SRAM gate would pass.
+     - moderate
+     - A second target in an active window: the SRAMs in the peak
+       back-projection window by Liberty at most 28 mW, since the image
+       macros are never accessed there; the forward window's figure
+       beside it.
+     - SRAM Liberty power in the idle, back-projection and forward
+       windows (make power-breakdown)
+   * - R51
+     - Enable slack read at placement with ideal clocks shows none of the
+       insertion that a gate loses, so an enable at +30 ps at placement
+       goes negative once the tree exists.
+     - moderate
+     - Every gate enable is reported by name at placement with the
+       expected latency below each gate applied, and again after the
+       tree, each against the margin target plus release 1.2's routing
+       loss.
+     - the named enable report at placement and after the tree in the
+       run record; sign-off slack
+   * - R52
+     - If the pending descriptor registers stopped with the spine, a
+       descriptor accepted at E0 would load at the spine's first edge,
+       E2, the tile would capture it at E3, and the resume figure would
+       change or the tile would take stale contents.
+     - moderate
+     - The event input register, the pending descriptor registers and
+       their valid bits stay on the free clock with the dispatcher; the
+       descriptor registers load through gates on the free clock.
+     - check-idle's resume (2 cycles a tile) and the bench's resume
+       figure (0 added) on the final netlist; directed case
+       event_after_idle on every tile
+   * - R53
+     - The plan named the retire gate's late sinks as the hold cause,
+       but they launch the paths into the SRAMs, so their lateness adds
+       hold margin there, and balancing them earlier takes it away.
+     - minor
+     - The cause is found from the failing hold paths before any sink is
+       moved: clock arrivals at launch, capture and the macro pin at the
+       fast corner, the macro's 50 ps hold under the 10% derate, and the
+       cells that repair chose.
+     - run record of the failing hold paths before and after, and the
+       top's hold buffers by make cell-growth
 
 4 Coverage as run
 =================

@@ -811,3 +811,43 @@ core reset, unload beats left on offer, traffic during BIST, a start
 bit high at the end of a core reset, tiles disabled through the 1687
 network, SIB capture and the ``tck`` edges) are defined in section 7.9
 of the specification. A testbench follows those rules.
+
+13 Ports at idle
+================
+
+When the cluster has no work, the top stops the clock of its spine
+(specification section 2.4) four cycles after the last activity.
+Only the image load port shows the stop. Cycles below are ``clk_core``
+cycles, and a transfer happens in a cycle in which valid and ready are
+both 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case at idle
+     - what the ports show
+   * - first image beat in load mode
+     - ``img_in_valid`` rises in cycle V0 and is held. ``img_in_ready``
+       is 0 in V0 and V1 and 1 in V2, so the beat is taken in V2. The
+       following beats are taken one a cycle as before. With the spine
+       running (a beat a few cycles after the last one), the beat is
+       taken in V0.
+   * - event
+     - Unchanged: ``evt_ready`` is high at idle and the event is taken in
+       the cycle it is offered. Its tile resumes in two cycles
+       (section 3.2).
+   * - register access, table write
+     - Unchanged: the access wakes the spine while it is pending, so
+       ``cfg_ack`` comes at the same ``clk_core`` cycle as with the spine
+       running, and a drain-ruled write is acknowledged as in section 6.4.
+   * - forward result held by ``fwd_ready`` low
+     - The spine never stops while a result is held, so the result stays
+       on ``fwd_data`` with ``fwd_valid`` high until it is taken, and the
+       following results leave in order.
+   * - unload beat held by ``img_out_ready`` low
+     - Unload mode keeps the spine running, so the held beat and the
+       following ones leave as in section 5.2.
+   * - BIST started through the 1687 network
+     - The start wakes the spine, and done and the fail flags are read as
+       in section 8.1.

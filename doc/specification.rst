@@ -94,6 +94,85 @@ All segment-insertion bits close and every 1687 data register bit
 returns to 0 (tile disable off, clock force off, BIST start low). A BIST
 run in progress continues to its end.
 
+2.4 Clock gating of the top
+---------------------------
+
+Below the tile root gates of section 7.2, the top's own ``clk_core``
+registers are clocked in three classes. The free-running class takes
+every edge of ``clk_core``. It holds the reset trees, the event input
+register, the dispatcher with the eight pending descriptor registers and
+their valid bits, the tile root gates' enable flops, the slot counters
+of the tile ports and banks and the tile-port grant registers, the
+forward result arbiter's valid bits and pointers, the drain and core
+register logic, the table port, the counters, the image port's ready
+register and the spine gate's own enable logic. The spine class is
+clocked through one root gate (``u_spine_gate``) and holds the rest of
+the spine: the tile-port request and return registers, the bank units
+with their coalescing buffers, access flags and SRAM wrappers, the image
+port's beat pipeline, the BIST controller and the result arbiter's data
+registers. The third class is the sixteen SRAM clock pins, each behind a
+gate of its own in its wrapper.
+
+The spine gate's enable flop is clocked by the free clock and resets
+to 1. It is set in each of the four cycles that follow a cycle in which
+any wake condition below holds, so the spine stops only after four
+cycles without one, once every register of the spine class has taken
+its last value from the free-running side.
+
+* a tile root gate's enable is to be set (section 7.2: core reset and
+  the hold after it, a descriptor waiting, a table write, a busy tile, a
+  1687 clock-force bit)
+* ``img_in_valid`` was 1 in the cycle before (a free-running flop
+  samples it at the port), or a beat is taken in this cycle
+* the image port has a beat in flight or a beat held at ``img_out``, or
+  unload mode is set (unload reads run without end, section 7.5)
+* a drain is requested (a drain-ruled write, or a BIST start from the
+  1687 network until BIST runs)
+* a core-domain register access is pending
+* the spine is not idle: a request, read return, grant or contribution
+  in flight, a coalescing entry not retired, BIST or the accumulator
+  clear running
+* a descriptor waits in the dispatcher or a forward result is held in
+  the result arbiter
+
+The spine's state can change only at a spine edge, so the enable may
+read it. The conditions that start work come from the free-running
+class one cycle before any spine register sees them, so no spine
+register is ever asked to change while its clock is stopped. An event
+accepted at edge E0 raises a tile's enable at E1, and the spine's
+enable too, so the spine's first edge comes no later than the tile's
+(E2) and the resume of section 7.2 is unchanged.
+
+``img_in_ready`` is the image port's ready register gated with the
+spine's enable. While the spine is stopped, a beat offered with
+``img_in_valid`` first high in cycle V0 sets the wake flop at V1, the
+enable at V2, and is accepted in cycle V2. With the spine running a
+beat is accepted in the cycle it is offered, as before.
+
+Each SRAM's clock gate passes an edge only in a cycle that accesses the
+macro, and in every cycle while BIST or the accumulator clear drives
+the macro. The enables come from registers beside the gates, so the
+read path of section 7.3 keeps exactly five cycles. An image SRAM's
+enable is its bank's access flag in forward mode, the bank's registered
+load strobe, or the registered BIST level. The access flag is a copy of
+the owning tile's request valid, loaded at E1 from the tile's port
+through the slot rotation, in parallel with the tile-port register, so
+that it equals the rotated request valid in the rotation cycle. An
+accumulator SRAM's enable is the coalescer's retire state (read or add
+cycle), the image port's unload read and clear strobes for the bank, or
+the registered BIST level.
+
+Register load gates replace the recirculating muxes of the wide data
+registers that load only with a valid: the dispatcher's pending
+descriptor registers (loaded when a descriptor is sent to the tile),
+the result arbiter's result and output queue registers, the coalescer's
+contribution register (loaded only when the bank's access flag shows a
+granted contribution in back mode) and the bank's BIST row and value
+registers (loaded while BIST or the clear drives the bank).
+
+Every gate takes ``scan_en`` on its test enable, so every register of
+every class shifts in ``shift`` mode.
+
 3 Ports
 =======
 
