@@ -139,4 +139,6 @@ R57, R58      ``r57_release12.rst``: release 1.2, the tile outline derived
               runs, the worst drop's place and the top's cells by step
 R59           ``r59_power_baseline.rst``: the top's power on R58's layouts
               by group, unit and window, and the SRAMs' by window
+R60           ``r60_hold_cause.rst``: the top's hold misses at global route
+              traced to the wire estimate, and the named gate enable report
 ============  ==================================================================

@@ -242,3 +242,83 @@ cell-growth:
 	    > $(CHECKS_BUILD)/cell_growth_$$design.txt || exit 1; \
 	  echo "== $$design"; cat $(CHECKS_BUILD)/cell_growth_$$design.txt; \
 	done
+
+# ----------------------------------------------------------------------
+# Hold paths of a cluster stage
+# ----------------------------------------------------------------------
+
+# A report, not a check: the cluster's hold endpoints under the repair
+# margin by class at the fast corner, their worst paths with the clock
+# arrivals, the arrivals of each clock branch and the hold buffers by
+# class. The tree stage's database is timed on a new global route, as
+# the repair of the global route stage first sees it.
+HOLD_STAGE      ?= cts
+HOLD_DB         ?= $(FLOW_BUILD)/torp_cluster/$(HOLD_STAGE).odb
+HOLD_WORST      ?= 3
+HOLD_BASELINE   ?=
+HOLD_ESTIMATE_HOOK ?=
+HOLD_OUT        ?= $(CHECKS_BUILD)/hold_paths
+hold_parasitics  = $(or $(HOLD_PARASITICS),$(if $(filter final,$(HOLD_STAGE)),$(dir $(HOLD_DB))final.spef,$(if \
+                   $(filter detail_route,$(HOLD_STAGE)),extraction,$(if $(filter cts global_route,$(HOLD_STAGE)),global_route,placement))))
+
+.PHONY: hold-paths
+hold-paths:
+	@mkdir -p $(HOLD_OUT)
+	@rm -f $(HOLD_OUT)/$(HOLD_STAGE).rpt
+	@$(call flow_env,torp_cluster,global_route) STAGE=$(HOLD_STAGE) STAGE_IN=$(HOLD_DB) THREADS=$(CHECK_THREADS) \
+	  CLOCK_TREE_BUILT=$(if $(filter cts $(TREE_STAGES),$(HOLD_STAGE)),1,0) HOLD_PARASITICS=$(hold_parasitics) \
+	  HOLD_WORST=$(HOLD_WORST) HOLD_BASELINE=$(HOLD_BASELINE) HOLD_ESTIMATE_HOOK=$(HOLD_ESTIMATE_HOOK) HOLD_REPORT=$(HOLD_OUT)/$(HOLD_STAGE).rpt \
+	  $(PNR) scripts/hold_paths.tcl > $(HOLD_OUT)/$(HOLD_STAGE).log 2>&1 \
+	  || { tail -20 $(HOLD_OUT)/$(HOLD_STAGE).log; exit 1; }
+	@cat $(HOLD_OUT)/$(HOLD_STAGE).rpt
+
+# ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+
+# The latency below each gate is measured once on a reference layout
+# with a built tree, and the table is committed: the enable report at
+# placement reads it, since its own database has no tree yet. Gates that
+# the reference lacks take their kind's default row.
+GATE_REFERENCE     ?= $(FLOW_BUILD)/torp_cluster/cts.odb
+GATE_LATENCY_TABLE ?= flow/torp_cluster_gate_latency.txt
+GATE_STAGE         ?= detail_place
+GATE_DB            ?= $(FLOW_BUILD)/torp_cluster/$(GATE_STAGE).odb
+GATE_OUT           ?= $(CHECKS_BUILD)/gate_enables
+stage_parasitics    = $(if $(filter final,$(1)),$(dir $(2))final.spef,$(if $(filter global_route detail_route,$(1)),global_route,placement))
+
+.PHONY: gate-latency gate-enables gate-enables-bad
+
+gate-latency:
+	@mkdir -p $(GATE_OUT)
+	@$(call flow_env,torp_cluster,global_route) STAGE=gate_latency STAGE_IN=$(GATE_REFERENCE) THREADS=$(CHECK_THREADS) \
+	  GATE_SPEF=$(filter %.spef,$(call stage_parasitics,$(basename $(notdir $(GATE_REFERENCE))),$(GATE_REFERENCE))) \
+	  TILE_VIEW=$(torp_cluster.TILE_VIEWS)/torp_tile_slow.lib GATE_LATENCY_TABLE=$(GATE_LATENCY_TABLE) \
+	  $(PNR) scripts/gate_latency.tcl > $(GATE_OUT)/latency.log 2>&1 || { tail -20 $(GATE_OUT)/latency.log; exit 1; }
+	@grep '^gate latency' $(GATE_OUT)/latency.log
+
+# Enable slack of every gate at the slow corner on a stage's database.
+# Before routing each enable must keep the margin target plus the most
+# that routing took from one enable in R58 (tile 7's return gate, cts to
+# final), and after routing the target alone.
+GATE_TARGET_PS       := 40
+GATE_ROUTING_LOSS_PS := 56
+GATE_MIN_SLACK       ?= $(if $(filter detail_route final,$(GATE_STAGE)),$(GATE_TARGET_PS),$(shell expr $(GATE_TARGET_PS) + $(GATE_ROUTING_LOSS_PS)))
+
+gate_command = $(call flow_env,$(1),global_route) STAGE=$(2) STAGE_IN=$(3) THREADS=$(CHECK_THREADS) \
+               CLOCK_TREE_BUILT=$(if $(filter cts $(TREE_STAGES),$(2)),1,0) \
+               SESSION_PARASITICS=$(call stage_parasitics,$(2),$(3)) SESSION_SCRIPTS=scripts/gate_enables.tcl \
+               GATE_LATENCY_TABLE=$(GATE_LATENCY_TABLE) GATE_MIN_SLACK=$(4) GATE_REPORT=$(5) \
+               $(PNR) scripts/stage_session.tcl > $(basename $(5)).log 2>&1
+
+gate-enables:
+	@mkdir -p $(GATE_OUT)
+	@$(call run_check,$(call gate_command,torp_cluster,$(GATE_STAGE),$(GATE_DB),$(GATE_MIN_SLACK),$(GATE_OUT)/$(GATE_STAGE).rpt),$(GATE_OUT)/$(GATE_STAGE).rpt); \
+	  status=$$?; grep -h '^FAIL\|^PASS\|^gate enables' $(GATE_OUT)/$(GATE_STAGE).rpt 2>/dev/null || tail -5 $(GATE_OUT)/$(GATE_STAGE).log; exit $$status
+
+# A threshold that no enable meets, and the tile's placed database,
+# which holds no clock gate
+gate-enables-bad:
+	@mkdir -p $(GATE_OUT)/bad
+	$(call expect_failure,$(call gate_command,torp_cluster,final,$(FLOW_BUILD)/torp_cluster/final.odb,1000,$(GATE_OUT)/bad/threshold.rpt),$(GATE_OUT)/bad/threshold.rpt,gate-enables)
+	$(call expect_failure,$(call gate_command,torp_tile,detail_place,$(FLOW_BUILD)/torp_tile/detail_place.odb,0,$(GATE_OUT)/bad/no_gates.rpt),$(GATE_OUT)/bad/no_gates.rpt,gate-enables)
