@@ -16,6 +16,7 @@ all: ci
 -include tests/tests.mk
 -include scripts/checks.mk
 -include tests/checks.mk
+-include tests/directed.mk
 -include formal/formal.mk
 -include flow/views.mk
 -include experiments/experiments.mk
@@ -26,7 +27,7 @@ all: ci
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-bench ci-flow
+ci: ci-bench idle-cases ci-flow
 
 ci-bench:
 	signoff run signoff/torp_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_tile
