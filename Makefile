@@ -41,7 +41,9 @@ ci-bench:
 # cluster is built, then signs off the cluster while the project's own
 # checks run on the same layouts, since the netlist simulations of the
 # checks take over an hour. The cluster's levels check reads the tile's
-# run. Every step runs, and the target fails when any of them fails.
+# run. The grid report is written again at the end, once both sign-off
+# runs can be compared with it. Every step runs, and the target fails
+# when any of them fails.
 SIGNOFF_CORES ?= 4
 
 signoff:
@@ -55,6 +57,7 @@ signoff:
 	signoff run signoff/torp_cluster.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/torp_cluster \
 	  || failed="$$failed torp_cluster"; \
 	wait $$checks || failed="$$failed checks"; cat $(BUILD)/checks.log; \
+	$(MAKE) --no-print-directory grid-doc || failed="$$failed grid-doc"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; echo "signoff finished"
 
 clean:

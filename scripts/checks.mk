@@ -204,8 +204,19 @@ grid-report:
 	cluster=$$?; cat $(GRID_BUILD)/cluster.rpt 2>/dev/null || tail -5 $(GRID_BUILD)/cluster.log; \
 	$(MAKE) --no-print-directory drop-maps || exit 1; \
 	python3 scripts/grid_doc.py --tile $(GRID_BUILD)/tile.figures --cluster $(GRID_BUILD)/cluster.figures \
-	  --windows $(GRID_ACTIVITY)/windows.txt --signoff $(GRID_SIGNOFF) --build $(BUILD) --out doc/grid_report.rst || exit 1; \
+	  --windows $(GRID_ACTIVITY)/windows.txt --signoff $(GRID_SIGNOFF) --build $(BUILD) \
+	  --breakdown $(GRID_BREAKDOWN) --out doc/grid_report.rst || exit 1; \
 	[ $$tile -eq 0 ] && [ $$cluster -eq 0 ]
+
+# The report written again from the figures of grid-report, once the
+# sign-off runs and the power breakdown have ended
+GRID_BREAKDOWN  ?= $(SIMCHECK_BUILD)/power/power_breakdown.rst
+
+.PHONY: grid-doc
+grid-doc:
+	@python3 scripts/grid_doc.py --tile $(GRID_BUILD)/tile.figures --cluster $(GRID_BUILD)/cluster.figures \
+	  --windows $(GRID_ACTIVITY)/windows.txt --signoff $(GRID_SIGNOFF) --build $(BUILD) \
+	  --breakdown $(GRID_BREAKDOWN) --out doc/grid_report.rst
 
 # Pictures of the drop at peak from the report's own solved voltages
 DROP_MAP_WIDTH  := 600
@@ -315,6 +326,15 @@ gate-enables:
 	@mkdir -p $(GATE_OUT)
 	@$(call run_check,$(call gate_command,torp_cluster,$(GATE_STAGE),$(GATE_DB),$(GATE_MIN_SLACK),$(GATE_OUT)/$(GATE_STAGE).rpt),$(GATE_OUT)/$(GATE_STAGE).rpt); \
 	  status=$$?; grep -h '^FAIL\|^PASS\|^gate enables' $(GATE_OUT)/$(GATE_STAGE).rpt 2>/dev/null || tail -5 $(GATE_OUT)/$(GATE_STAGE).log; exit $$status
+
+# On the final layouts every enable keeps the margin target, and make
+# signoff runs it with the other checks
+PROJECT_CHECKS += check-gate-enables
+BAD_CHECKS     += gate-enables-bad
+
+.PHONY: check-gate-enables
+check-gate-enables:
+	@$(MAKE) --no-print-directory gate-enables GATE_STAGE=final
 
 # A threshold that no enable meets, and the tile's placed database,
 # which holds no clock gate

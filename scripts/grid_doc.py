@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder with a sign-off run of each level")
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--breakdown", help="tables of make power-breakdown, when it has run")
     args = parser.parse_args()
 
     tile = read_figures(args.tile)
@@ -231,6 +232,15 @@ off again."""
     else:
         comparison = "No sign-off power run of both levels was found, so no comparison is made."
 
+    if args.breakdown and os.path.exists(args.breakdown):
+        breakdown = "The tables below come from make power-breakdown on the same layouts and\n" \
+                    "activity, with the three functional clocks defined so that the clock\n" \
+                    "network is a group of its own. Peak is the back-projection window, and\n" \
+                    "the forward window is the sustained forward run. The SRAMs are counted\n" \
+                    "by their Liberty views in every window.\n\n" + open(args.breakdown).read().strip()
+    else:
+        breakdown = "make power-breakdown has not run on these layouts, so no table is given."
+
     def under_build(path):
         return os.path.relpath(path, args.build) if path.startswith(args.build.rstrip("/") + "/") else path
 
@@ -290,7 +300,12 @@ the current of each rail at the {load:.1f} mW peak load.
 
 {comparison}
 
-5. Drop maps
+5. Top and SRAM power by group, unit and window
+-----------------------------------------------
+
+{breakdown}
+
+6. Drop maps
 ------------
 
 Each picture shows the worst drop at peak in each pixel, VDD on the

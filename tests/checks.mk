@@ -243,6 +243,22 @@ power-breakdown-bad: $(ACTIVITY_DIR)/windows.txt
 	  echo "power-breakdown passed an empty window"; exit 1; fi
 	@echo "power-breakdown-bad: both bad inputs rejected, as they must be"
 
+# Release targets of the top's power, hold buffers and area on the final
+# layouts. The bad input is release 1.2's breakdown, which misses the
+# power targets.
+PROJECT_CHECKS += check-power-targets
+BAD_CHECKS     += check-power-targets-bad
+
+.PHONY: check-power-targets check-power-targets-bad
+check-power-targets: power-breakdown cell-growth
+	@python3 scripts/power_targets.py $(POWER_DIR)/power_breakdown.figures $(CHECKS_BUILD)/cell_growth_torp_cluster.txt \
+	  | tee $(POWER_DIR)/targets.txt; exit $${PIPESTATUS[0]}
+
+check-power-targets-bad: cell-growth
+	@if python3 scripts/power_targets.py tests/cases/power_r58.figures $(CHECKS_BUILD)/cell_growth_torp_cluster.txt; then \
+	  echo "check-power-targets passed release 1.2's figures"; exit 1; fi; \
+	  echo "check-power-targets rejected release 1.2's figures, as it must"
+
 # ----------------------------------------------------------------------
 # Idle power and resume
 # ----------------------------------------------------------------------
