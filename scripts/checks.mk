@@ -342,3 +342,30 @@ gate-enables-bad:
 	@mkdir -p $(GATE_OUT)/bad
 	$(call expect_failure,$(call gate_command,torp_cluster,final,$(FLOW_BUILD)/torp_cluster/final.odb,1000,$(GATE_OUT)/bad/threshold.rpt),$(GATE_OUT)/bad/threshold.rpt,gate-enables)
 	$(call expect_failure,$(call gate_command,torp_tile,detail_place,$(FLOW_BUILD)/torp_tile/detail_place.odb,0,$(GATE_OUT)/bad/no_gates.rpt),$(GATE_OUT)/bad/no_gates.rpt,gate-enables)
+
+# ----------------------------------------------------------------------
+# Clock insertion and port slack
+# ----------------------------------------------------------------------
+
+# Clock arrivals at the port registers, the gates and the macro and
+# tile clock pins, and the worst setup slack of each interface, on the
+# final top with the tile's model, one corner a session, side by side
+# (doc/integration.rst sections 3.2 and 4). A session that stops short
+# writes no report, and the target fails.
+INSERTION_OUT      ?= $(CHECKS_BUILD)/insertion
+INSERTION_CORNERS  := slow:SS typical:TT fast:FF
+
+insertion_command = CORNER=$(1) LIBS="$(call cell_libs,$(2)) $(SRAM_LIBS) $(TILE_VIEWS)/torp_tile_$(1).lib" \
+                    NETLIST=$(TOP_FINAL)/final.v SPEF=$(TOP_FINAL)/final.spef SDC=constraints/torp_cluster_func.sdc \
+                    REPORT=$(INSERTION_OUT)/$(1).rpt $(TIMER) -threads $(CHECK_THREADS) scripts/insertion_delays.tcl \
+                    > $(INSERTION_OUT)/$(1).log 2>&1
+
+.PHONY: insertion-delays
+insertion-delays:
+	@mkdir -p $(INSERTION_OUT); rm -f $(INSERTION_OUT)/*.rpt
+	@jobs=""; $(foreach c,$(INSERTION_CORNERS),( $(call insertion_command,$(word 1,$(subst :, ,$(c))),$(word 2,$(subst :, ,$(c)))) ) & jobs="$$jobs $$!";) \
+	  failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	  for c in $(foreach c,$(INSERTION_CORNERS),$(word 1,$(subst :, ,$(c)))); do \
+	    test -s $(INSERTION_OUT)/$$c.rpt || { echo "insertion-delays: no report at $$c"; tail -5 $(INSERTION_OUT)/$$c.log; failed=1; }; \
+	  done; \
+	  cat $(INSERTION_OUT)/*.rpt 2>/dev/null | sort -s -k1,2; exit $$failed
