@@ -84,5 +84,15 @@ sta::redirect_file_begin $out_dir/${window}_groups.rpt
 report_power -digits 6
 sta::redirect_file_end
 write_cells $out_dir/${window}_cells.tsv $groups
+
+# Each clock gate's output net, by which the tree's buffers are named
+set table [open $out_dir/${window}_gates.tsv w]
+puts $table "gate\tnet"
+foreach inst [sta::network_leaf_instances] {
+    if {![string match "ICG*" [get_property $inst ref_name]]} continue
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "name == GCLK"]]
+    puts $table "[string map {\\ {}} [get_full_name $inst]]\t[string map {\\ {}} [get_full_name $net]]"
+}
+close $table
 puts "POWER $window cells written to $out_dir/${window}_cells.tsv"
 exit 0

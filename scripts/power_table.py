@@ -32,23 +32,57 @@ UNITS = [
     ("BIST", [r"u_spine\.u_bist\."]),
     ("1687 network", [r"u_ijtag\."]),
     ("tile root gates", [r"u_gate\d+\."]),
+    ("spine gate", [r"u_spine_gate\.", r"^(image_seen|spine_enable|spine_linger\[\d+\])\$"]),
     ("clock tree", [r"clk(buf|inv)_\S+$"]),
     ("repair cells without a unit",
-     [r"(hold|rebuffer|split|remap|clone|fanout|max_length|max_cap|load_slew|input|output|wire)\d+$"]),
+     [r"(hold|rebuffer|split|remap|clone|fanout|max_length|max_cap|load_slew|input|output|wire)\d+$",
+      r"hold_(image|scan)_in\d+$"]),
     ("rest", [r"_\d+_$", r"u_(test_sync|core_reset|cfg_reset)\.", r"u_spine\.(load|forward|back|unload)_mode\$"]),
     ("taps, fill and decap", [r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_[\w]+$"]),
 ]
 # The tree builder names each buffer after the clock net it was built
-# on, so the clock tree row is split by that net
-TREE_NETS = [
-    ("clk_core, free-running", r"clk_core$"),
-    ("clk_cfg", r"clk_cfg$"),
-    ("tck", r"tck$"),
-    ("tile root gates' outputs", r"^clk(buf|inv)_\d+__\d+_$"),
-    ("bank units' gated clocks", r"_u_spine_g_bank_\d+__"),
-    ("tile ports' gated clocks", r"_u_spine_g_tile_\d+__"),
-    ("image port's gated clocks", r"_u_spine_u_image_port__"),
+# on, so the clock tree row is split by that net: a clock port's net,
+# or the output of the clock gate that power_breakdown.tcl lists in
+# WINDOW_gates.tsv, classed by the gate's instance name
+TREE_PORTS = [("clk_core, free-running", "clk_core"), ("clk_cfg", "clk_cfg"), ("tck", "tck")]
+TREE_GATES = [
+    ("tile root gates' outputs", r"u_gate\d+\."),
+    ("spine gate's output", r"u_spine_gate\."),
+    ("dispatcher's gated clocks", r"u_dispatcher\."),
+    ("result arbiter's gated clocks", r"u_fwd_arbiter\."),
+    ("bank units' gated clocks", r"u_spine\.g_bank\[\d+\]\."),
+    ("tile ports' gated clocks", r"u_spine\.g_tile\[\d+\]\."),
+    ("image port's gated clocks", r"u_spine\.u_image_port\."),
 ]
+TREE_NETS = [label for label, _ in TREE_PORTS + TREE_GATES]
+
+
+def read_gates(path):
+    """Each clock gate's output net, as the tree builder spells it in its
+    buffers' names, mapped to the tree row of the gate"""
+    if not os.path.exists(path):
+        fail(f"no clock gate list {path}")
+    nets = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            found = [label for label, pattern in TREE_GATES if re.match(pattern, row["gate"])]
+            if len(found) != 1:
+                fail(f"the clock gate {row['gate']} is in {len(found)} of the tree rows")
+            nets[re.sub(r"[^A-Za-z0-9_]", "_", row["net"])] = found[0]
+    if not nets:
+        fail(f"no clock gate in {path}")
+    for label, net in TREE_PORTS:
+        nets[net] = label
+    return nets
+
+
+def tree_net(name, nets):
+    """The row of a tree cell: the longest known net that ends its name"""
+    found = [net for net in nets if name.endswith("_" + net)]
+    if not found:
+        return None
+    return nets[max(found, key=len)]
+
 
 FILL_UNIT = "taps, fill and decap"
 FILL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
@@ -104,7 +138,7 @@ def unit_of(name, cell, rules):
     return found
 
 
-def read_cells(path, rules):
+def read_cells(path, rules, gate_nets):
     if not os.path.exists(path):
         fail(f"no cell power {path}")
     units = collections.defaultdict(lambda: collections.defaultdict(float))
@@ -151,11 +185,11 @@ def read_cells(path, rules):
             units[unit]["total"] += power[3]
             groups[TOP_GROUPS[group]] += power[3]
             if unit == "clock tree":
-                nets = [net for net, pattern in TREE_NETS if re.search(pattern, name)]
-                if len(nets) != 1:
-                    fail(f"the clock tree cell {name} is on {len(nets)} of the known clock nets")
-                tree[nets[0]] += power[3]
-                tree_cells[nets[0]] += 1
+                net = tree_net(name, gate_nets)
+                if net is None:
+                    fail(f"the clock tree cell {name} is on none of the known clock nets")
+                tree[net] += power[3]
+                tree_cells[net] += 1
     if unassigned:
         fail(f"{len(unassigned)} cells of the top in no unit, such as " + "; ".join(unassigned[:8]))
     if doubled:
@@ -230,7 +264,8 @@ def main():
     for window, label in WINDOWS:
         groups = read_groups(os.path.join(args.dir, f"{window}_groups.rpt"))
         reference = read_groups(os.path.join(args.dir, f"{window}_reference.rpt"))
-        units, counts, sums, srams, tiles, tree = read_cells(os.path.join(args.dir, f"{window}_cells.tsv"), rules)
+        units, counts, sums, srams, tiles, tree = read_cells(os.path.join(args.dir, f"{window}_cells.tsv"), rules,
+                                                                read_gates(os.path.join(args.dir, f"{window}_gates.tsv")))
         top = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
         top_reference, srams_reference = read_reference(os.path.join(args.dir, f"{window}_reference.tsv"))
         ok &= check(f"{label} no clock, cells against report", top_reference,
@@ -289,7 +324,7 @@ def main():
 
     # Clock tree by net
     rows = [["clock tree on", "cells"] + [label + " mW" for _, label in WINDOWS]]
-    for net, _ in TREE_NETS:
+    for net in TREE_NETS:
         rows.append([net, f"{idle['tree'][1][net]:,}"] + [mw(results[window]["tree"][0][net]) for window, _ in WINDOWS])
         for window, _ in WINDOWS:
             figures[f"{window}.tree.{figure_name(net)}_mw"] = mw(results[window]["tree"][0][net])
