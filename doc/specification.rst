@@ -113,6 +113,16 @@ port's beat pipeline, the BIST controller and the result arbiter's data
 registers. The third class is the sixteen SRAM clock pins, each behind a
 gate of its own in its wrapper.
 
+The request and return rotators take their data selects from copies of
+the banks' and tile ports' slot counters on the spine clock. Each copy
+loads the counter's next value at every spine edge, so it equals the
+counter whenever the spine ran at the last edge, and stands still while
+the spine is stopped: the requests held in the tile-port registers and
+the read data held at the SRAMs' outputs then do not move through the
+rotators at idle. A request or read return passes the rotators only
+with the spine running, so it never meets a stale select. The grant
+rotator and the banks' access flags keep the free-running counters.
+
 The spine gate's enable flop is clocked by the free clock and resets
 to 1. It is set in each of the four cycles that follow a cycle in which
 any wake condition below holds, so the spine stops only after four
@@ -1328,3 +1338,44 @@ top        layout       The placed top holds 10,855 setup repair
 
 No unit was cut or added to reach a count, and the design's function
 and goals are those of the sections above.
+
+9.7 Release 1.3 targets
+-----------------------
+
+Release 1.3 stops the top's clocks where no work is (section 2.4) and
+wins back the setup margin that release 1.2's hold repair took. Only the
+top's RTL, layout scripts and checks change; the tile, both outlines,
+the bumps, the ports and the memories are release 1.2's. The targets
+below are measured on the final layouts by the project's scripts
+(``make power-breakdown``, ``make cell-growth``, check-flat-timing) and
+by sign-off, and ``make check-power-targets`` holds the first six.
+
+=============================================  ==================  ==================================
+figure                                         target              reason
+=============================================  ==================  ==================================
+top's standard cells at idle (TT)              at most 4.7 mW      half of release 1.2's 9.33 mW: the
+                                                                   free-running units, the tree above
+                                                                   the gates and leakage remain
+SRAMs by Liberty at idle                       at most 5 mW        release 1.2: 48.0 mW, 45.9 mW of
+                                                                   it on free-running clock pins
+SRAMs by Liberty, back-projection window       at most 28 mW       the eight image macros are never
+                                                                   accessed there (about 23 mW)
+SRAMs by Liberty, forward window               stated beside them  each macro follows its accesses
+top's standard cells at peak (TT)              at most 21.82 mW    no higher than release 1.2
+top's own placed cell area                     at most 9,467 um2   no higher than release 1.2
+top's hold buffers (``make cell-growth``)      at most 2,933       release 1.1's count
+cluster power at peak (sign-off)               at most 259.3 mW    no higher than release 1.2
+cluster setup slack (sign-off)                 at least +40 ps     margin for the tile's variation
+flat setup slack (check-flat-timing)           at least +20 ps     margin through the hierarchy
+hold slack, both modes                         at least +5 ps      as above
+=============================================  ==================  ==================================
+
+Every other goal of this section and of the locked limits holds as in
+release 1.2, and the die areas of both levels equal release 1.2's.
+
+Gating changes no cycle of the back-projection runs or of a resume: the
+bench's back-projection weights, idle resume and cycles added after idle
+equal release 1.2's. In forward projection the image load of the
+sustained run starts at idle, so its first beat is taken at V2 instead
+of V0 (section 2.4), and the rest of the run moves against the slot
+rotation with it.
