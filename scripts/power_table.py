@@ -37,7 +37,7 @@ UNITS = [
     ("repair cells without a unit",
      [r"(hold|rebuffer|split|remap|clone|fanout|max_length|max_cap|load_slew|input|output|wire)\d+$",
       r"hold_(image|scan)_in\d+$"]),
-    ("rest", [r"_\d+_$", r"u_(test_sync|core_reset|cfg_reset)\.", r"u_spine\.(load|forward|back|unload)_mode\$"]),
+    ("rest", [r"^_\d+_$", r"^u_spine\._\d+_$", r"u_(test_sync|core_reset|cfg_reset)\.", r"u_spine\.(load|forward|back|unload)_mode\$"]),
     ("taps, fill and decap", [r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_[\w]+$"]),
 ]
 # The tree builder names each buffer after the clock net it was built
