@@ -680,4 +680,21 @@ R45     tile floorplan stage line (5,493.5 um2, 6%, die 93.528 x
         of both levels (10,505 and 167,454 um2) (runs/r57)
 R46     channel widths in check-utilization (10.15 um), the cluster's
         die-area goal (167,454 um2) (runs/r57)
+R47     idle cases image_load_idle and bist_idle on RTL and the final
+        netlists, idle-cases-bad (runs/r61, R61 and R62)
+R48     idle cases fwd_held_idle and unload_backpressure on RTL and the
+        final netlists, idle-cases-bad (runs/r61)
+R49     the sign-off bench on RTL and gate level with the back-projection
+        and resume figures equal to R58's (R61, R62); the access-flag and
+        SRAM-edge RTL assertions on every bench run; gate enables after
+        the tree (runs/r61 section 5)
+R50     SRAM Liberty power by window: 2.06 mW idle, 24.00 mW
+        back-projection, 24.96 mW forward (R62, runs/r61)
+R51     make gate-enables at placement and after the tree (runs/r61
+        section 5); the two release 1.0 image port gates miss and are
+        listed
+R52     check-idle (11 resumes at 2 cycles) and the bench's resume figure
+        (0 added) on R61 and R62; idle case event_after_idle
+R53     make hold-paths before (runs/r60) and after (runs/r61 section 4);
+        hold buffers 4,838 to 2,319 (make cell-growth, R62)
 ======  ===============================================================

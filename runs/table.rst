@@ -69,6 +69,10 @@ R57    2026-12-24  2db4dd8  tile     detail place  +15.6     0.0         -7.3   
 R57    2026-12-24  2db4dd8  tile     final         +23.2     0.0         +11.9     0         0      5850       38223
 R58    2026-12-24  2db4dd8  cluster  detail place  +6.7      0.0         +3.6      n/a       n/a    110206     59666
 R58    2026-12-24  2db4dd8  cluster  final         +6.0      0.0         +10.5     2         0      110816     65428
+R61    2026-12-24  75083f5  cluster  detail place  +26.5     0.0         +3.9      n/a       n/a    109990     n/a
+R61    2026-12-24  75083f5  cluster  final         +61.0     0.0         +11.2     n/a       0      110341     n/a
+R62    2026-12-24  e13a31e  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
+R62    2026-12-24  e13a31e  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -141,4 +145,7 @@ R59           ``r59_power_baseline.rst``: the top's power on R58's layouts
               by group, unit and window, and the SRAMs' by window
 R60           ``r60_hold_cause.rst``: the top's hold misses at global route
               traced to the wire estimate, and the named gate enable report
+R61, R62      ``r61_release13.rst``: ``make signoff`` of the clock-gated top
+              at 75083f5 and e13a31e, the idle cause in the rotators, the
+              release 1.3 targets, hold paths and gate enables
 ============  ==================================================================
