@@ -1378,4 +1378,7 @@ bench's back-projection weights, idle resume and cycles added after idle
 equal release 1.2's. In forward projection the image load of the
 sustained run starts at idle, so its first beat is taken at V2 instead
 of V0 (section 2.4), and the rest of the run moves against the slot
-rotation with it.
+rotation with it: the bench's forward figures are 29.89 lane slots and
+22.34 in-window weights a cycle and 358.0 cycles per 1,000 in-window
+voxels, against release 1.2's 29.01, 21.69 and 368.9, and a copy whose
+wake is held at 1 gives release 1.2's exactly (runs/r61 section 3).
