@@ -584,6 +584,76 @@ that chip integration takes. The faults found are listed below.
      - run record of the failing hold paths before and after, and the
        top's hold buffers by make cell-growth
 
+   * - R54
+     - The statistics path relied on a linger of the spine gate. With an
+       enable raised only while an entry is unretired, eight banks that
+       retire their last entry in one cycle load their writeback bits at
+       the next edge and the sum one edge later, and the spine stops
+       before the counters' edge, so up to eight writebacks wait in the
+       sum register and the first read after the drain is short.
+     - serious
+     - The path is three spine edges from the retire's write edge, inside
+       the four cycles in which the spine gate's enable stays set after
+       a wake condition (specification 2.4 and 10.3). An RTL assertion
+       holds that no statistics bit is in flight when the spine stops.
+     - directed case: all eight banks retire their last entry in one
+       cycle, no access until the spine stops, ``WRITEBACK_COUNT`` read
+       twice against the model; the in-flight assertion on every bench
+       run, with a bad copy whose extra sum stage the linger does not
+       cover
+   * - R55
+     - The identity of merges plus writebacks against contributions
+       fails after a clear under traffic, since entries open at the
+       clear write back later, and the nonzero-word bound fails when the
+       host clears between two subsets without an unload. Merges into an
+       entry under retirement were not said to count.
+     - moderate
+     - The exact identity holds from a core reset or a clear while
+       drained to the next drain, a bound after a clear under traffic,
+       and the nonzero-word bound only with no clear or reset since the
+       slab was last zero. ``MERGE_COUNT`` counts every contribution that
+       does not allocate (specification 10.4).
+     - directed cases: clear while drained (exact), clear under traffic
+       (bound), first access after a core reset; the sustained
+       back-projection run's identity against the reference model
+   * - R56
+     - Release 1.3's final database is filled, so a new cell finds no
+       free site, and removed filler, start cells resized by repair and
+       new load gates are changes to the start database that a frozen
+       check with two exceptions rejects at the first placement.
+     - moderate
+     - Filler is removed only under new cells (never taps or decaps) and
+       fill is added again. The frozen table lists removed cells,
+       removed filler, resized start cells, new load gates and new clock
+       sinks, each with its reason and count, and the goals count cells
+       gross without fill.
+     - frozen check of ``signoff/torp_cluster_eco.toml`` with its figures
+       (cells added, removed, resized and moved) in the ECO's run record
+   * - R57
+     - Copying whole fan-in cones duplicates the coalescers' hit compare
+       and the old counters' incrementers, and counters at the spine's
+       middle send 64 bits and the clear about 200 um to the register
+       block, so the cell and area estimate missed the goals of 1,500
+       cells and 150 um2.
+     - moderate
+     - Cones stop at existing registers and nets of the same function,
+       found by query. The clear is one gate a bit ahead of the old
+       counters' logic. The sum stage sits at the spine's middle and the
+       counters beside the register block. The netlist step reports
+       gross and net cells and area before any layout step.
+     - the ECO netlist step's report of cells and area added and
+       removed; the ECO configuration's cell and area goals at sign-off
+   * - R58
+     - A counter behind a load gate that opens only on an increment or a
+       clear sees no edge during a core reset, so its synchronous reset
+       never takes effect and the first read after reset is unknown.
+     - minor
+     - Each new load gate's enable is also raised while the core reset
+       tree is asserted, as at the tile root gates.
+     - directed case: both counters read as 0 in the first access after
+       a core reset, on RTL and the ECO netlist; the four-state reset
+       check on the ECO netlist
+
 4 Coverage as run
 =================
 

@@ -449,6 +449,22 @@ The registers are listed below. Reset values apply after a core reset.
      - 0
      - 0 done, 1 pass, 16+i fail of image SRAM i, 24+i fail of
        accumulator SRAM i
+   * - 0x0100
+     - ``MERGE_COUNT``
+     - RO
+     - 0
+     - 31:0 back-projection contributions that merged into an open
+       entry, release 1.4
+   * - 0x0104
+     - ``WRITEBACK_COUNT``
+     - RO
+     - 0
+     - 31:0 accumulator words written by coalescer retires, release 1.4
+   * - 0x0108
+     - ``STATS_CLEAR``
+     - WO
+     - n/a
+     - 0 write 1 to zero the five counters, reads 0, release 1.4
    * - 0x1000 + 0x100 t
      - ``TABLE``
      - WO
@@ -461,8 +477,11 @@ The registers are listed below. Reset values apply after a core reset.
      - table write to all eight tiles, drain-ruled
 
 The mode codes are 0 idle, 1 load, 2 forward, 3 back and 4 unload. The
-three counters count modulo 2^32 and wrap to 0 without a flag. They
-clear only on a core reset. A bank sets its ``OVERFLOW`` bit when a merge
+counters count modulo 2^32 and wrap to 0 without a flag. They clear on
+a core reset and, from release 1.4, on a write of 1 to bit 0 of
+``STATS_CLEAR``, which zeroes all five at one ``clk_core`` edge under
+traffic too. The specification, section 10, gives which increments
+count against the clearing edge. A bank sets its ``OVERFLOW`` bit when a merge
 or retire addition saturates at 2^32 - 1. Writing 1 to a bit clears it.
 When the clearing write and a new saturation of that bank fall in the
 same ``clk_core`` cycle, the bit stays set.
@@ -800,6 +819,26 @@ listed below with their outcome.
      - It wraps to 0. No flag is set.
    * - Reset in mid-transfer
      - Per domain, as in section 10.
+   * - ``STATS_CLEAR`` written in the cycle of a counter's increment,
+       release 1.4
+     - The counter reads from 0 afterwards. Whether that increment
+       counts follows from its cause's edge against the clearing edge
+       (specification 10.2).
+   * - Counter read while it moves, release 1.4
+     - The read returns all 32 bits as they stood after one
+       ``clk_core`` edge.
+   * - ``STATS_CLEAR`` written under traffic, release 1.4
+     - Applied without a drain. Entries open at the clear write back
+       afterwards, so ``MERGE_COUNT`` plus ``WRITEBACK_COUNT`` may exceed
+       the contributions taken after the clear by at most 32 and the
+       increments admitted at the clearing edge.
+   * - First access after a reset, release 1.4
+     - ``MERGE_COUNT`` and ``WRITEBACK_COUNT`` read 0 after a core reset
+       and keep their values across a configuration or test reset.
+   * - Configuration reset during a ``STATS_CLEAR`` access, release 1.4
+     - A clear that the core side has already taken is applied and
+       completes without an acknowledge. One that the core side has not
+       yet seen is lost with the access.
 
 12 Cases settled late
 =====================

@@ -1382,3 +1382,146 @@ rotation with it: the bench's forward figures are 29.89 lane slots and
 22.34 in-window weights a cycle and 358.0 cycles per 1,000 in-window
 voxels, against release 1.2's 29.01, 21.69 and 368.9, and a copy whose
 wake is held at 1 gives release 1.2's exactly (runs/r61 section 3).
+
+10 Release 1.4: coalescing statistics
+=====================================
+
+Release 1.4 adds two statistics counters of the coalescing buffers and
+a clearing register to the register block, so that host software can
+see how often contributions merge and how many read, add and write
+cycles reach the accumulator SRAMs, and can clear the statistics
+without a core reset. The change is made as a functional ECO on release
+1.3's routed top. The tile, both outlines, the bumps, the ports, the
+memories and every cycle at the ports are release 1.3's.
+
+10.1 Registers
+--------------
+
+The three registers below join the map of section 7.8. Addresses 0x0038
+and 0x0040 stay unmapped and read 0.
+
+==========  ===================  ====  =====  =============================================
+address     name                 type  reset  bits
+==========  ===================  ====  =====  =============================================
+0x0100      ``MERGE_COUNT``      RO    0      31:0 contributions that allocated no entry
+0x0104      ``WRITEBACK_COUNT``  RO    0      31:0 words written by coalescer retires
+0x0108      ``STATS_CLEAR``      WO    n/a    0 clears the five counters, reads 0
+==========  ===================  ====  =====  =============================================
+
+``MERGE_COUNT`` counts, over the eight banks, every back-projection
+contribution that hits an open entry, including one folded into the
+entry under its read cycle (section 7.4). ``WRITEBACK_COUNT`` counts,
+over the eight banks, every write cycle of a retire. Unload reads, the
+zero writes of unload and of the accumulator clear, and BIST do not
+count. Both count modulo 2^32 and wrap without a flag.
+
+A write to ``STATS_CLEAR`` with bit 0 set zeroes ``EVENT_COUNT``,
+``RESULT_COUNT``, ``BUSY_CYCLES``, ``MERGE_COUNT`` and
+``WRITEBACK_COUNT`` at one ``clk_core`` edge, the clearing edge Z, and
+is acknowledged after it. The write is not drain-ruled, so it takes
+effect under traffic. It is held as a pending core-domain access, which
+keeps the spine clock running (section 2.4), and Z is the first edge
+after the access is decoded at which the spine clock runs too, so the
+counters on both clocks take it together. A write with bit 0 at 0 is
+acknowledged and changes nothing. Other bits are ignored. A read of
+any counter returns all 32 bits as they stand after one ``clk_core``
+edge.
+
+10.2 Clearing edge
+------------------
+
+Each counter adds its increments a fixed number of edges after their
+cause, and an increment that would be added at Z is lost to the clear.
+The table gives, for each counter, the first cause that is counted
+after a clear at Z.
+
+===================  ===========================================  =====
+counter              cause and its edge                           first
+                                                                  counted
+===================  ===========================================  =====
+``EVENT_COUNT``      descriptor accepted at edge A                A = Z
+``RESULT_COUNT``     result taken at edge S                       S = Z
+``BUSY_CYCLES``      cycle with a tile busy, ending at edge B     B = Z
+``MERGE_COUNT``      merge loaded into its entry at edge L        L = Z - 1
+``WRITEBACK_COUNT``  retire write at edge W                       W = Z - 1
+===================  ===========================================  =====
+
+The first three register their increment at the cause's edge and add
+it one edge later. The statistics bits are registered at the cause's
+edge beside each coalescer, summed one edge later and added one edge
+after that, so their delay is two edges.
+
+10.3 Statistics path
+--------------------
+
+Each bank unit registers its merge bit (a contribution in the lookup
+cycle that hits an entry) and its writeback bit (the coalescer in its
+write cycle) on the spine clock, from the coalescer's own hit and retire
+state. The sixteen bits are summed into two 4-bit counts in a registered
+stage at the spine's middle, between banks 3 and 4. The two counts are
+added into the counters beside the register block at the west end, next
+to the three existing counters, so each leg crosses about half the spine
+in one cycle, and the 64 counter bits and the clear stay local to the
+register block.
+
+The new counters are on the spine clock, behind one load gate each. A
+load gate's enable is its count being nonzero, the clear, or the core
+reset tree being asserted, so that the synchronous reset takes effect as
+at the tile root gates (section 7.2). The clear reaches the existing
+counters through one gate a bit ahead of their next-state logic. The new
+counters and pipeline registers are scan flops reset by the core reset.
+
+From a retire's write edge W to the counter's edge W + 2 the path takes
+three spine edges (W, W + 1 and W + 2). The coalescer is not idle in the
+cycle that ends at W, so the spine gate's enable is set in each of the
+four cycles after it (section 2.4) and the spine runs to at least edge
+W + 4. No statistics bit is therefore in flight when the spine clock
+stops, and an RTL assertion holds it on every run.
+
+10.4 Identities
+---------------
+
+Every contribution either allocates an entry, which is written back
+exactly once, or counts in ``MERGE_COUNT``. The following hold.
+
+* From a core reset, or from a clear made while the cluster is
+  drained, to the next drain, ``MERGE_COUNT`` plus ``WRITEBACK_COUNT``
+  equals the word contributions that the banks took.
+* After a clear under traffic the sum lies between the contributions
+  taken after the clear and those plus the entries open at the clear
+  (at most 32) plus the increments that the clearing edge admits
+  (section 10.2).
+* When neither a clear nor a reset falls between the unload, clear or
+  BIST that last left the slab zero and an unload, ``WRITEBACK_COUNT``
+  is at least the number of words that the unload returns nonzero.
+
+The reference model gives the word contributions of each
+back-projection event as the tile sends them, so the first identity is
+checked exactly on the sustained back-projection run.
+
+10.5 Release 1.4 targets
+------------------------
+
+The targets below are measured on the ECO layout by the project's
+scripts and by sign-off.
+
+=============================================  ==================================
+figure                                         target
+=============================================  ==================================
+cells added, gross, without fill               at most 1,500
+area added, gross, without fill                at most 150 um2
+start cells moved                              none
+cluster setup slack, both modes (sign-off)     at least +40 ps
+cluster hold slack, both modes (sign-off)      at least +5 ps
+flat setup slack                               at least +20 ps
+flat hold slack                                at least +5 ps
+flat skew                                      release 1.3's plus at most 10 ps
+top's standard cells at idle (TT)              at most 4.7 mW
+top's standard cells at peak (TT)              within 0.5 mW of release 1.3's
+clock gate enables                             at least 40 ps
+bench throughput and resume figures            release 1.3's exactly
+mutants caught / coverage (patched RTL)       26 of 30, 14 of 20 / 90%
+=============================================  ==================================
+
+Every locked limit and every own check of release 1.3 holds on the ECO
+layout as well.
