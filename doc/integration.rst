@@ -22,10 +22,12 @@ test the block. Every figure names the layout it was measured on.
 Sections 1 and 2.1 give release 1.2's outline, pins, layers and bumps,
 from the layouts of both levels built from a clean checkout of commit
 2db4dd8, called below the final layout of commit 2db4dd8 (runs R57 and
-R58). The other measured figures (clock insertion, port budgets, scan)
-are those of release 1.0's layouts, built from a clean checkout of
-commit 310e118 and called below the final layout of commit 310e118;
-they were not measured again on release 1.1 or 1.2.
+R58). Release 1.3 keeps that outline. The clock insertion delays and
+the interfaces' slack in sections 3.2 to 4 are those of release 1.3's
+layouts, built from a clean checkout of commit 3a61ef1 (run R63) and
+called below the final layout of commit 3a61ef1. The scan chain lengths
+of section 6.3 are those of release 1.0's layouts, built from a clean
+checkout of commit 310e118; they were not measured again.
 
 1 Outline
 =========
@@ -190,46 +192,44 @@ clock         pin                          functional  scan shift
 ``tck``       west edge, M4                20 ns       20 ns
 ============  ===========================  ==========  ==========
 
-The trees were counted in the DEF of the final layout of commit
-310e118, following each clock from its pin through buffers and clock
-gates. The ``clk_core`` tree is rooted in a ``BUFx12_ASAP7_75t_L`` and
-has 1,274 buffers and 91 clock gates (the eight tile root gates and 83
-gates in the spine). It reaches 11,209 sinks: 11,185 flops, the clock
+The trees were counted on the final layout of commit 3a61ef1 (R63). The
+top holds 1,565 clock buffers (``make cell-growth``), 19 of them on the
+``clk_cfg`` and ``tck`` trees, and 134 clock gates: the eight tile root
+gates, the spine gate and 125 gates below the spine gate (SRAM, load
+and entry gates). The ``clk_core`` tree is rooted in a
+``BUFx12_ASAP7_75t_L`` and reaches 11,245 flops of the top, the clock
 pins of the 16 SRAMs and those of the eight tiles. The tree is balanced
-against the tiles' own insertion delay, which their timing models carry.
-The SRAM clock pins, each on a leaf buffer of its own, and the flops
-that drive the root gates' enables stand on the balanced tree, and each
-enable is timed as a clock-gating check at its gate. The ``clk_cfg``
-tree has 8 buffers for 77 flops and the ``tck`` tree 9 buffers for 97
-flops. Each tile's clock passes a root clock gate
-(``ICGx2_ASAP7_75t_R``) beside its clock pin, and the tile adds its own
-tree of 213 buffers for its 7,221 flops. The gates close when a tile is
-idle, so the load on ``clk_core`` changes with traffic.
+against the tiles' own insertion delay, which their timing models carry,
+and each gate's enable is timed as a clock-gating check at its gate.
+Each tile's clock passes a root clock gate (``ICGx2_ASAP7_75t_R``)
+beside its clock pin, and the tile adds its own tree of 208 buffers for
+its 6,984 flops. The gates close when a tile or the spine is idle, so
+the load on ``clk_core`` changes with traffic.
 
 3.2 Insertion delay
 -------------------
 
 The clock arrival at the registers that connect to the cluster's ports
-was measured by static timing on the netlist and extracted parasitics
-of the final layout of commit 310e118, with the tile's timing models of
-the same commit, one corner a session, without OCV derates. Each figure
-is the arrival at a register's clock pin, midway between early and
-late, from the rising edge at the clock pin of the block, which the
-constraints drive from a ``BUFx2_ASAP7_75t_L``. Clock gates are not
-counted. The results are listed below.
+was measured by ``make insertion-delays`` on the netlist and extracted
+parasitics of the final layout of commit 3a61ef1 (R63), with the tile's
+timing models of the same commit, one corner a session, without OCV
+derates. Each figure is the arrival at a register's clock pin, midway
+between early and late, from the rising edge at the clock pin of the
+block, which the constraints drive from a ``BUFx2_ASAP7_75t_L``. The
+results are listed below.
 
 ============  =========  ======  ========  =========  ========
 clock         registers  corner  min (ps)  mean (ps)  max (ps)
 ============  =========  ======  ========  =========  ========
-``clk_core``  808        SS      468.5     494.0      506.6
-``clk_core``  808        TT      347.0     365.9      375.6
-``clk_core``  808        FF      276.9     291.7      300.3
-``clk_cfg``   69         SS      104.0     105.4      106.6
-``clk_cfg``   69         TT      78.3      79.1       80.0
-``clk_cfg``   69         FF      63.2      63.9       64.6
-``tck``       77         SS      132.4     133.0      133.9
-``tck``       77         TT      99.2      99.9       100.9
-``tck``       77         FF      80.0      80.8       81.6
+``clk_core``  812        SS      502.1     527.3      538.7
+``clk_core``  812        TT      371.4     388.5      397.7
+``clk_core``  812        FF      296.3     308.6      318.3
+``clk_cfg``   69         SS      108.5     109.0      109.4
+``clk_cfg``   69         TT      80.9      81.5       82.2
+``clk_cfg``   69         FF      64.7      65.3       66.2
+``tck``       79         SS      115.7     116.5      117.5
+``tck``       79         TT      87.0      87.7       88.2
+``tck``       79         FF      70.2      71.3       71.9
 ============  =========  ======  ========  =========  ========
 
 The ``clk_core`` registers of each interface are clocked as follows at
@@ -238,35 +238,52 @@ the slow corner.
 =================  =========  ========  =========  ========
 interface          registers  min (ps)  mean (ps)  max (ps)
 =================  =========  ========  =========  ========
-event input        131        468.5     472.8      479.8
-forward results    132        472.8     478.9      486.8
-image port         545        477.1     502.7      506.6
+event input        131        502.1     505.8      513.8
+forward results    132        505.4     531.0      537.0
+image port         549        503.5     531.6      538.7
 =================  =========  ========  =========  ========
 
-The latest registers are the image port's output registers
-(``u_spine.u_image_port.img_out_data``), 12.6 ps after the mean at the
-slow corner, and the earliest are the dispatcher's input registers
-(``u_dispatcher.input_data``), 25.5 ps before it. The arrivals of the
-808 registers span 38.1 ps at SS, 28.6 ps at TT and 23.3 ps at FF.
+The latest registers are in the image port, 11.4 ps after the mean at
+the slow corner, and the earliest are the event input's, 25.2 ps before
+it. The arrivals of the 812 registers span 36.6 ps at SS, 26.3 ps at TT
+and 22.0 ps at FF. The event input's registers stand on the free-running
+tree, while most of the forward and image port registers lie behind the
+spine gate or a load gate, whose tree ends later.
 
-The clock reaches the root gates and the tiles' clock pins at the times
-listed below, measured in the same way.
+The clock reaches the gates, the tiles' clock pins and the SRAMs' clock
+pins at the times listed below, measured in the same way. The load
+gates are the register load gates of specification 2.4.
 
 ======================================  ======  ========  =========  ========
 pins                                    corner  min (ps)  mean (ps)  max (ps)
 ======================================  ======  ========  =========  ========
-root gates (``u_gate*.u_icg``)          SS      275.0     280.5      283.8
-root gates                              TT      205.5     210.2      213.3
-root gates                              FF      165.4     169.3      172.3
-tile clock pins (``u_tile*/clk_core``)  SS      307.9     313.7      317.6
-tile clock pins                         TT      228.2     233.1      236.8
-tile clock pins                         FF      182.0     185.9      189.3
+root gates (``u_gate*.u_icg``)          SS      307.1     315.9      323.5
+root gates                              TT      230.6     235.4      240.1
+root gates                              FF      185.9     189.1      192.2
+tile clock pins (``u_tile*/clk_core``)  SS      356.5     366.1      375.7
+tile clock pins                         TT      265.8     271.2      277.4
+tile clock pins                         FF      213.4     216.8      220.6
+spine gate (``u_spine_gate``)           SS      142.6     142.6      142.6
+spine gate                              TT      108.8     108.8      108.8
+spine gate                              FF      89.2      89.2       89.2
+SRAM gates, 16                          SS      411.2     456.5      482.6
+SRAM gates                              TT      303.4     337.6      356.9
+SRAM gates                              FF      241.6     269.2      284.8
+SRAM clock pins, 16                     SS      478.9     525.0      553.0
+SRAM clock pins                         TT      350.8     385.6      405.9
+SRAM clock pins                         FF      277.3     305.4      321.5
+load gates, 109                         SS      364.4     423.3      482.6
+load gates                              TT      269.1     313.3      356.7
+load gates                              FF      214.2     249.9      284.2
 ======================================  ======  ========  =========  ========
 
-Each tile's clock pin is reached about 180 ps before the top's port
-registers at the slow corner (313.7 against 494.0 ps), so that the
+Each tile's clock pin is reached about 161 ps before the top's port
+registers at the slow corner (366.1 against 527.3 ps), so that the
 tile's own tree, which its timing model carries, brings the tile's
-flops level with the top's.
+flops level with the top's. The image SRAMs' gates are moved up their
+branch of the tree after it is built, so the image macros are clocked
+up to about 50 ps before the registers around them (the earliest SRAM
+clock pin, 478.9 ps).
 
 3.3 What the chip's tree must match
 -----------------------------------
@@ -274,13 +291,15 @@ flops level with the top's.
 Every port budget counts from the mean clock arrival at the cluster's
 port registers. The chip must therefore clock its own registers at the
 cluster's ports at the time the clock reaches the block's clock pin plus
-that mean, at every corner. For ``clk_core`` the means are 494.0 ps at
-SS, 365.9 ps at TT and 291.7 ps at FF. Put another way, the chip's tree
-sees the ``clk_core`` pin of each instance as a sink with these
-insertion delays. A chip-side register clocked earlier or later than
-that takes the difference out of the port budget. The ``clk_cfg`` and
-``tck`` budgets are wide (section 4), but the same rule holds with their
-means. The four instances are identical, so the figures hold for each.
+that mean, at every corner. For ``clk_core`` the means are 527.3 ps at
+SS, 388.5 ps at TT and 308.6 ps at FF (release 1.0's layout gave 494.0,
+365.9 and 291.7 ps, so a chip tree balanced to those loses about 33 ps
+of the port budgets at SS). Put another way, the chip's tree sees the
+``clk_core`` pin of each instance as a sink with these insertion
+delays. A chip-side register clocked earlier or later than that takes
+the difference out of the port budget. The ``clk_cfg`` and ``tck``
+budgets are wide (section 4), but the same rule holds with their means.
+The four instances are identical, so the figures hold for each.
 
 4 Port budgets
 ==============
@@ -311,6 +330,21 @@ register port     in ``cfg_req``, ``cfg_we``,       clk_cfg     west   2 ns    2
                   ``ijtag_se``, ``ijtag_ue``,
                   ``ijtag_si``, out ``ijtag_so``
 ================  ================================  ==========  =====  ======  ======  ===========
+
+The worst setup slack of each interface on the final layout of commit
+3a61ef1 (R63, ``make insertion-delays``, without OCV derates) is listed
+below in ps, inputs and outputs apart. Sign-off times the same paths with
+its derates, so its figures are smaller.
+
+================  ===========  ===========  ===========  ===========  ===========  ===========
+interface         SS input     SS output    TT input     TT output    FF input     FF output
+================  ===========  ===========  ===========  ===========  ===========  ===========
+event input       80.7         174.8        200.1        254.1        263.6        295.6
+forward results   147.5        135.3        255.9        239.5        316.8        298.2
+image port        85.0         123.0        216.4        255.6        286.6        331.9
+register port     1,262.5      1,657.3      1,497.4      1,766.8      1,628.6      1,827.8
+1687 access       4,964.5      11,638.2     4,973.9      11,752.3     4,980.4      11,814.5
+================  ===========  ===========  ===========  ===========  ===========  ===========
 
 Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF, and
 every minimum input and output delay is 0. The 1687 budget is 40% of

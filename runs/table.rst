@@ -73,6 +73,10 @@ R61    2026-12-24  75083f5  cluster  detail place  +26.5     0.0         +3.9   
 R61    2026-12-24  75083f5  cluster  final         +61.0     0.0         +11.2     n/a       0      110341     n/a
 R62    2026-12-24  e13a31e  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
 R62    2026-12-24  e13a31e  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
+R63    2026-12-24  3a61ef1  tile     detail place  +15.6     0.0         -7.3      n/a       n/a    5712       37025
+R63    2026-12-24  3a61ef1  tile     final         +23.2     0.0         +11.9     0         0      5850       38223
+R63    2026-12-24  3a61ef1  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
+R63    2026-12-24  3a61ef1  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -148,4 +152,7 @@ R60           ``r60_hold_cause.rst``: the top's hold misses at global route
 R61, R62      ``r61_release13.rst``: ``make signoff`` of the clock-gated top
               at 75083f5 and e13a31e, the idle cause in the rotators, the
               release 1.3 targets, hold paths and gate enables
+R63 to R65    ``r63_release13.rst``: release 1.3's clean ``make signoff`` at
+              3a61ef1 and both release runs, the flat skew's cause and
+              the image port gates' enable margins
 ============  ==================================================================

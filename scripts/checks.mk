@@ -369,3 +369,26 @@ insertion-delays:
 	    test -s $(INSERTION_OUT)/$$c.rpt || { echo "insertion-delays: no report at $$c"; tail -5 $(INSERTION_OUT)/$$c.log; failed=1; }; \
 	  done; \
 	  cat $(INSERTION_OUT)/*.rpt 2>/dev/null | sort -s -k1,2; exit $$failed
+
+# ----------------------------------------------------------------------
+# Clock branches of one register pair
+# ----------------------------------------------------------------------
+
+# make clock-pair LAUNCH=inst/CLK CAPTURE=inst/CLK prints both pins'
+# arrivals and the path between them with each clock branch expanded,
+# at the slow and fast corners, as used to trace check-flat-timing's
+# worst skew pair
+PAIR_OUT     ?= $(CHECKS_BUILD)/clock_pair
+PAIR_CORNERS := slow:SS fast:FF
+
+pair_command = CORNER=$(1) LIBS="$(call cell_libs,$(2)) $(SRAM_LIBS) $(TILE_VIEWS)/torp_tile_$(1).lib" \
+               NETLIST=$(TOP_FINAL)/final.v SPEF=$(TOP_FINAL)/final.spef SDC=constraints/torp_cluster_func.sdc \
+               LAUNCH='$(LAUNCH)' CAPTURE='$(CAPTURE)' $(TIMER) -threads $(CHECK_THREADS) scripts/clock_pair.tcl \
+               > $(PAIR_OUT)/$(1).log 2>&1
+
+.PHONY: clock-pair
+clock-pair:
+	@[ -n "$(LAUNCH)" ] && [ -n "$(CAPTURE)" ] || { echo "clock-pair: set LAUNCH and CAPTURE"; exit 1; }
+	@mkdir -p $(PAIR_OUT)
+	@failed=0; $(foreach c,$(PAIR_CORNERS),$(call pair_command,$(word 1,$(subst :, ,$(c))),$(word 2,$(subst :, ,$(c)))) || { echo "clock-pair: $(word 1,$(subst :, ,$(c))) failed"; tail -5 $(PAIR_OUT)/$(word 1,$(subst :, ,$(c))).log; failed=1; };) \
+	  grep -h '^arrival' $(PAIR_OUT)/*.log; exit $$failed
