@@ -20,6 +20,7 @@ all: ci
 -include formal/formal.mk
 -include flow/views.mk
 -include experiments/experiments.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
