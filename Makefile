@@ -17,6 +17,7 @@ all: ci
 -include scripts/checks.mk
 -include tests/checks.mk
 -include tests/directed.mk
+-include tests/stats.mk
 -include formal/formal.mk
 -include flow/views.mk
 -include experiments/experiments.mk
