@@ -1275,7 +1275,7 @@ module stats_cases_tb;
   // random points. The event and result transfers are seen at the ports
   // and the clearing edge Z on the event counter, so both counters are
   // checked against their first counted cause: A = Z and S = Z.
-  localparam int CLEAR_ROUNDS = 40;
+  localparam int CLEAR_ROUNDS = 60;
 
   task automatic case_clear_edge();
     int met_event_before  = 0;
@@ -1304,11 +1304,15 @@ module stats_cases_tb;
       descriptor_t batch [$];
       int          clears = clear_edges.size();
       int          edge_number;
+      int          request;
+      int          acknowledge;
       forget_transfers();
       add_random_events(batch, 400);
       queue_events(batch);
-      wait_cycles(random_range(20, 80));
+      wait_cycles(random_range(150, 450));
       cfg_access(1, ADDR_STATS_CLEAR, 1, unused);
+      request     = cfg_request_cycle;
+      acknowledge = cfg_ack_cycle;
       stop_events();
       wait_results();
       read_register(ADDR_EVENT_COUNT, events);
@@ -1319,9 +1323,9 @@ module stats_cases_tb;
         continue;
       end
       edge_number = clear_edges[clears];
-      check(edge_number > cfg_request_cycle && edge_number <= cfg_ack_cycle,
+      check(edge_number > request && edge_number <= acknowledge,
             $sformatf("round %0d: clearing edge %0d outside the access, cycles %0d to %0d", round, edge_number,
-                      cfg_request_cycle, cfg_ack_cycle));
+                      request, acknowledge));
       check(events === 32'(events_from(edge_number)),
             $sformatf("round %0d: EVENT_COUNT %0d, %0d events accepted from the clearing edge %0d", round, events,
                       events_from(edge_number), edge_number));
@@ -1416,7 +1420,7 @@ module stats_cases_tb;
       "reset_cfg_traffic":       budget = 40000;
       "reset_test_traffic":      budget = 30000;
       "unmapped_addresses":      budget = 15000;
-      "clear_edge":              budget = 100000;
+      "clear_edge":              budget = 150000;
       default:                   budget = 1000;
     endcase
     started  = core_cycle;
