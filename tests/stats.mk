@@ -60,18 +60,22 @@ endef
 # Patched RTL
 # ----------------------------------------------------------------------
 
-# The patched tree and its file list come from eco/eco.mk, so these
-# runs see the RTL that the ECO's sign-off reads
+# The tree is the one that eco-tree builds, and the file list is the
+# patched design's description, so these runs see the RTL that the
+# ECO's sign-off reads
+STATS_TREE       := $(BUILD)/eco/tree
+STATS_ECO_RTL    := $(patsubst build/eco/tree/%,$(STATS_TREE)/%,$(shell python3 -c \
+                      'import json; print(" ".join(json.load(open("designs/torp_cluster_eco.json"))["files"]))' 2>/dev/null))
 STATS_ECO_DIR    := $(STATS_BUILD)/eco
 STATS_ECO_BENCH  := $(STATS_ECO_DIR)/obj/Vstats_cases_tb
-STATS_ECO_FILES   = $(ECO_RTL) $(addprefix $(ECO_TREE)/,sim/fakeram_256x64.v sim/fakeram_256x128.v model/torp_model.sv) \
-                    $(STATS_BENCH_SV)
+STATS_ECO_FILES  := $(STATS_ECO_RTL) $(addprefix $(STATS_TREE)/,sim/fakeram_256x64.v sim/fakeram_256x128.v \
+                    model/torp_model.sv) $(STATS_BENCH_SV)
 
 stats-cases: eco-tree
 	@$(MAKE) --no-print-directory stats-cases-runs
 
 $(STATS_ECO_BENCH): $(STATS_ECO_FILES) $(BENCH_CELLS)
-	@[ -n "$(ECO_RTL)" ] || { echo "stats-cases: no patched RTL, since the file list of eco/eco.mk is empty"; exit 1; }
+	@[ -n "$(STATS_ECO_RTL)" ] || { echo "stats-cases: no file list in designs/torp_cluster_eco.json"; exit 1; }
 	@echo "== statistics cases build, patched RTL"
 	@$(call stats_build,$(@D),$(STATS_ECO_FILES))
 
@@ -122,7 +126,7 @@ STATS_NET_GROUPS    := all_banks_last_retire,merge_one_tile,merge_distinct_words
                        sustained_identity,clear_traffic,reset_core_traffic,reset_cfg_traffic,reset_test_traffic
 stats_net_scopes     = stats_cases_tb.dut $(foreach t,$(SIMCHECK_TILES),stats_cases_tb.dut.u_tile$(t))
 stats_net_files      = $(SIMCHECK_CELLS) $(SIMCHECK_SRAMS) $(STATS_NET_DIR)/torp_tile.v $(STATS_NET_DIR)/torp_cluster.v \
-                       $(ECO_TREE)/rtl/torp_pkg.sv $(ECO_TREE)/model/torp_model.sv $(STATS_NET_DIR)/no_probe.svh \
+                       $(STATS_TREE)/rtl/torp_pkg.sv $(STATS_TREE)/model/torp_model.sv $(STATS_NET_DIR)/no_probe.svh \
                        $(STATS_BENCH_SV)
 
 stats-cases-netlist: SIMCHECK_TILE_V := $(STATS_NET_TILE_V)
