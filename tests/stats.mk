@@ -12,7 +12,7 @@ STATS_SEEDS      ?= 1 2 3
 # Cases that hold no register of release 1.4 and pass on release 1.3 too
 STATS_KEPT_CASES := unmapped_addresses
 
-.PHONY: stats-cases stats-cases-runs stats-cases-unpatched stats-cases-netlist
+.PHONY: stats-cases stats-cases-runs stats-cases-unpatched stats-cases-bad stats-cases-bad-runs stats-cases-netlist
 
 # stats_build,DIR,FILES builds the bench into DIR
 define stats_build
@@ -110,6 +110,41 @@ stats-cases-unpatched: $(STATS_OLD_BENCH)
 	@$(call stats_runs,$<,$(STATS_OLD_DIR),$(STATS_KEPT_CASES)); \
 	if [ -n "$$failed" ]; then echo "stats-cases-unpatched: not as required:$$failed"; exit 1; fi; \
 	echo "stats-cases-unpatched: every counter case failed on release 1.3's RTL, as it must"
+
+# ----------------------------------------------------------------------
+# Bad copies of the patched RTL
+# ----------------------------------------------------------------------
+
+# Each patch under tests/cases/stats breaks the patched tree in one way
+# and names, on a line "# expect: CASE", the case that must fail on the
+# copy. The RTL's own assertions are off in these runs, so that a copy
+# counts as rejected only by a check of the bench.
+STATS_BAD_DIR     := $(STATS_BUILD)/bad
+STATS_BAD_PATCHES := $(sort $(wildcard tests/cases/stats/*.patch))
+
+stats-cases-bad: eco-tree
+	@$(MAKE) --no-print-directory stats-cases-bad-runs
+
+stats-cases-bad-runs:
+	@[ -n "$(STATS_BAD_PATCHES)" ] || { echo "stats-cases-bad: no patches under tests/cases/stats"; exit 1; }
+	@failed=""; \
+	for patch in $(STATS_BAD_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(STATS_BAD_DIR)/$$name; \
+	  expect=$$(sed -n 's/^# expect: //p' $$patch); \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(STATS_TREE) $$dir/tree; \
+	  if [ -z "$$expect" ] || ! patch -s -p1 -d $$dir/tree < $$patch > $$dir/patch.log 2>&1 \
+	     || diff -rq $(STATS_TREE)/rtl $$dir/tree/rtl > /dev/null; then \
+	    echo "$$name: the patch does not apply or names no case"; failed="$$failed $$name"; continue; fi; \
+	  ( $(call stats_build,$$dir/obj,$(patsubst $(STATS_TREE)/%,$$dir/tree/%,$(STATS_ECO_FILES))) ) \
+	    || { failed="$$failed $$name"; continue; }; \
+	  log=$$dir/$$expect.log; \
+	  $$dir/obj/Vstats_cases_tb +case=$$expect +seed=1 +verilator+noassert > $$log 2>&1; \
+	  if grep -q "^STATS CASE $$expect FAIL" $$log; then \
+	    echo "$$name: $$expect failed, $$(grep -hE -m1 '^STATS FAIL' $$log | sed 's/^STATS FAIL //')"; \
+	  else echo "$$name: $$expect did not fail on the bad copy"; failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "stats-cases-bad: bad copies not rejected:$$failed"; exit 1; fi; \
+	echo "stats-cases-bad: every bad copy was rejected, as it must be"
 
 # ----------------------------------------------------------------------
 # Final netlists of the ECO
