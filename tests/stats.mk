@@ -6,7 +6,7 @@ STATS_BUILD      := $(BUILD)/stats
 STATS_BENCH_SV   := tests/stats_cases_tb.sv
 STATS_CASES      := all_banks_last_retire merge_one_tile merge_distinct_words sustained_identity clear_drained \
                     clear_traffic first_access_core_reset reset_core_traffic reset_cfg_traffic reset_test_traffic \
-                    unmapped_addresses clear_edge
+                    bist_not_counted unmapped_addresses clear_edge
 STATS_SEEDS      ?= 1 2 3
 
 # Cases that hold no register of release 1.4 and pass on release 1.3 too
@@ -36,7 +36,7 @@ endef
 
 # stats_runs,BINARY,DIR,KEPT runs every case on every seed. A case in
 # KEPT must pass, and with KEPT set every other case must fail, each on
-# every seed. The run's verdict is the target's.
+# every seed. A case that the bench does not know fails neither way.
 define stats_runs
 failed=""; \
 for name in $(STATS_CASES); do \
@@ -47,6 +47,7 @@ for name in $(STATS_CASES); do \
     $(1) +case=$$name +seed=$$seed > $$log 2>&1; echo $$? > $$log.status; \
     ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
     if ( $(call stats_passed,$$log,$$name) ); then verdict=pass; else verdict=fail; fi; \
+    if grep -q '^STATS FAIL .* unknown case' $$log; then verdict=unknown; fi; \
     [ $$verdict = $$want ] || failed="$$failed $$name/$$seed"; \
     printf '%-24s %4d  %-4s (must %-4s) %6d ms  %s\n' $$name $$seed $$verdict $$want $$ms \
       "$$(grep -hE '^STATS CASE ' $$log | sed 's/^STATS CASE [a-z_]* //')"; \
@@ -157,7 +158,7 @@ stats-cases-bad-runs:
 STATS_NET_TILE_V    ?= $(SIMCHECK_TILE_V)
 STATS_NET_CLUSTER_V ?= $(BUILD)/flow/torp_cluster_eco/final.v
 STATS_NET_DIR       := $(STATS_BUILD)/netlist
-STATS_NET_GROUPS    := all_banks_last_retire,merge_one_tile,merge_distinct_words,clear_drained,first_access_core_reset,unmapped_addresses \
+STATS_NET_GROUPS    := all_banks_last_retire,merge_one_tile,merge_distinct_words,clear_drained,first_access_core_reset,bist_not_counted,unmapped_addresses \
                        sustained_identity,clear_traffic,reset_core_traffic,reset_cfg_traffic,reset_test_traffic
 stats_net_scopes     = stats_cases_tb.dut $(foreach t,$(SIMCHECK_TILES),stats_cases_tb.dut.u_tile$(t))
 stats_net_files      = $(SIMCHECK_CELLS) $(SIMCHECK_SRAMS) $(STATS_NET_DIR)/torp_tile.v $(STATS_NET_DIR)/torp_cluster.v \

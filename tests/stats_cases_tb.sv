@@ -553,6 +553,75 @@ module stats_cases_tb;
   endtask
 
   // ====================================================================
+  // IEEE 1687 network
+  // ====================================================================
+
+  // Only the BIST SIB is opened, and the tile SIBs stay closed
+  bit        bist_sib_open;
+  bit        bist_start_bit;
+  bit        bist_done_seen;
+  bit [15:0] bist_fail_seen;
+
+  // One tck cycle: ijtag_so is read before the inputs change after the
+  // falling edge
+  task automatic tck_cycle(bit capture, bit shift, bit update, bit data_in, output bit data_out);
+    @(negedge tck);
+    data_out  = ijtag_so;
+    ijtag_sel = capture | shift | update;
+    ijtag_ce  = capture;
+    ijtag_se  = shift;
+    ijtag_ue  = update;
+    ijtag_si  = data_in;
+  endtask
+
+  // Capture, shift the path open now and update if asked. Position 0 is
+  // the BIST SIB's shift bit, next to ijtag_si.
+  task automatic ijtag_scan(bit open_next, bit start, bit update);
+    bit scan_bits [$];
+    bit captured [32];
+    bit data_out;
+    scan_bits.push_back(open_next);
+    if (bist_sib_open) begin
+      scan_bits.push_back(start);
+      repeat (17) scan_bits.push_back(1'b0);
+    end
+    repeat (TILES) scan_bits.push_back(1'b0);
+    tck_cycle(1, 0, 0, 0, data_out);
+    for (int k = scan_bits.size() - 1; k >= 0; k--) begin
+      tck_cycle(0, 1, 0, scan_bits[k], data_out);
+      captured[k] = data_out;
+    end
+    if (update) tck_cycle(0, 0, 1, 0, data_out);
+    tck_cycle(0, 0, 0, 0, data_out);
+    check(captured[0] == bist_sib_open, $sformatf("BIST SIB captures %0d, its update bit is %0d", captured[0],
+                                                  bist_sib_open));
+    if (bist_sib_open) begin
+      bist_done_seen = captured[2];
+      for (int i = 0; i < 16; i++) bist_fail_seen[i] = captured[3 + i];
+    end
+    if (update) begin
+      if (bist_sib_open) bist_start_bit = start;
+      bist_sib_open = open_next;
+    end
+  endtask
+
+  // March C- on all sixteen macros, started and polled through the
+  // network. The start bit is dropped again after done.
+  task automatic bist_through_network();
+    int started;
+    if (!bist_sib_open) ijtag_scan(1, 0, 1);
+    ijtag_scan(1, 1, 1);
+    started = core_cycle;
+    do ijtag_scan(1, 1, 0);
+    while (!bist_done_seen && core_cycle - started < 12000);
+    check(bist_done_seen && bist_fail_seen == 0,
+          $sformatf("BIST done %0d with fail flags %04h, %0d cycles after the start", bist_done_seen, bist_fail_seen,
+                    core_cycle - started));
+    ijtag_scan(1, 0, 1);
+    model.bist_run();
+  endtask
+
+  // ====================================================================
   // Bring-up
   // ====================================================================
 
@@ -576,6 +645,10 @@ module stats_cases_tb;
     rst_cfg_n         = 0;
     ijtag_reset_n     = 0;
     fwd_ready_percent = 100;
+    bist_sib_open     = 0;
+    bist_start_bit    = 0;
+    bist_done_seen    = 0;
+    bist_fail_seen    = 0;
     model             = new();
     expected.delete();
     forget_transfers();
@@ -956,8 +1029,8 @@ module stats_cases_tb;
       check(later[n] === earlier[n], $sformatf("a write of FFFFFFFE changed %s from %0d to %0d", names[n], earlier[n],
                                               later[n]));
 
-    // Bit 0 set: all five from 0
-    write_register(ADDR_STATS_CLEAR, 32'h0000_0001);
+    // Bit 0 set, the other bits ignored: all five from 0
+    write_register(ADDR_STATS_CLEAR, 32'hFFFF_FFFF);
     read_counters(later);
     for (int n = 0; n < 5; n++) check(later[n] === 0, $sformatf("%s reads %0d after the clear", names[n], later[n]));
 
@@ -1069,6 +1142,9 @@ module stats_cases_tb;
         check(cfg_request_cycle < release_cycle,
               $sformatf("bench: the access was raised at cycle %0d, after the reset ended at %0d", cfg_request_cycle,
                         release_cycle));
+        check(cfg_ack_cycle > release_cycle,
+              $sformatf("access acknowledged at cycle %0d, inside the core reset that ends at %0d", cfg_ack_cycle,
+                        release_cycle));
         model.core_reset();
       end else begin
         pulse_core_reset(24);
@@ -1150,6 +1226,7 @@ module stats_cases_tb;
     int          request;
     int          clears;
     int          total;
+    int          lead;
     enter_back_mode();
 
     // A read abandoned by the reset, then a read in the first cycle after
@@ -1176,37 +1253,67 @@ module stats_cases_tb;
 
 `ifndef STATS_NO_PROBE
     // A clear abandoned by the reset is applied if the core side has
-    // taken it, and lost if not
-    batch.delete();
-    add_random_events(batch, 80);
-    queue_events(batch);
-    wait_cycles(600);
-    clears = clear_edges.size();
-    cfg_reset_after(random_range(1, 4));
-    cfg_access(1, ADDR_STATS_CLEAR, 1, unused);
-    check(cfg_abandoned, "the clear raised before the configuration reset was acknowledged");
-    wait (rst_cfg_n === 1'b1);
-    wait_events();
-    drain_cluster();
-    read_statistics(merges, writebacks);
-    read_register(ADDR_EVENT_COUNT, events);
-    total = accepted_edges.size();
-    if (clear_edges.size() > clears) begin
-      int edge_number = clear_edges[clears];
-      check(events === 32'(events_from(edge_number)),
-            $sformatf("clear applied at edge %0d: EVENT_COUNT %0d, %0d events from that edge", edge_number, events,
-                      events_from(edge_number)));
-      check(longint'(merges) + longint'(writebacks) >= words_from(edge_number) &&
-            longint'(merges) + longint'(writebacks) <= words_from(0) + longint'(OPEN_ENTRIES + ADMITTED_AT_EDGE),
-            $sformatf("clear applied at edge %0d: %0d merges + %0d writebacks outside its bound", edge_number, merges,
-                      writebacks));
-      $display("STATS %s: the core side took the clear, EVENT_COUNT %0d of %0d", case_name, events, total);
-    end else begin
-      check(events === 32'(total), $sformatf("clear lost: EVENT_COUNT %0d, %0d events", events, total));
-      check(merges + writebacks === 32'(model.contributions),
-            $sformatf("clear lost: %0d merges + %0d writebacks for %0d contributions", merges, writebacks,
-                      model.contributions));
-      $display("STATS %s: the clear was lost with the access, EVENT_COUNT %0d", case_name, events);
+    // taken it, and lost if not. The first reset falls with the request
+    // or up to three clk_cfg cycles after it. The second falls seven or
+    // eight cycles before it, so the reset has taken effect at the port
+    // (section 7.9: within six cycles) and the clear must be lost.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      logic [31:0] events_before;
+      logic [31:0] merges_before;
+      logic [31:0] writebacks_before;
+      read_register(ADDR_EVENT_COUNT, events_before);
+      read_statistics(merges_before, writebacks_before);
+      forget_transfers();
+      batch.delete();
+      add_random_events(batch, 80);
+      queue_events(batch);
+      wait_cycles(600);
+      clears = clear_edges.size();
+      lead   = (attempt == 0) ? random_range(-3, 0) : random_range(7, 8);
+      if (lead > 0) begin
+        @(posedge clk_cfg);
+        #0.2;
+        rst_cfg_n = 0;
+        fork
+          begin
+            repeat (lead + 4) @(posedge clk_cfg);
+            #0.2;
+            rst_cfg_n = 1;
+          end
+        join_none
+        repeat (lead - 1) @(posedge clk_cfg);
+      end else begin
+        cfg_reset_after(1 - lead);
+      end
+      cfg_access(1, ADDR_STATS_CLEAR, 1, unused);
+      check(cfg_abandoned, "the clear raised before the configuration reset was acknowledged");
+      wait (rst_cfg_n === 1'b1);
+      wait_events();
+      drain_cluster();
+      read_statistics(merges, writebacks);
+      read_register(ADDR_EVENT_COUNT, events);
+      total = accepted_edges.size();
+      if (clear_edges.size() > clears) begin
+        int edge_number = clear_edges[clears];
+        check(lead <= 0, $sformatf("the clear raised %0d clk_cfg cycles after the reset fell was applied", lead));
+        check(events === 32'(events_from(edge_number)),
+              $sformatf("clear applied at edge %0d: EVENT_COUNT %0d, %0d events from that edge", edge_number, events,
+                        events_from(edge_number)));
+        check(longint'(merges) + longint'(writebacks) >= words_from(edge_number) &&
+              longint'(merges) + longint'(writebacks) <= words_from(0) + longint'(OPEN_ENTRIES + ADMITTED_AT_EDGE),
+              $sformatf("clear applied at edge %0d: %0d merges + %0d writebacks outside its bound", edge_number,
+                        merges, writebacks));
+        $display("STATS %s: configuration reset %0d clk_cfg cycles before the request, clear applied, EVENT_COUNT %0d of %0d",
+                 case_name, lead, events, total);
+      end else begin
+        check(events === events_before + 32'(total),
+              $sformatf("clear lost: EVENT_COUNT %0d, %0d before and %0d events since", events, events_before, total));
+        check(merges + writebacks === merges_before + writebacks_before + 32'(words_from(0)),
+              $sformatf("clear lost: %0d merges + %0d writebacks, %0d before and %0d contributions since", merges,
+                        writebacks, merges_before + writebacks_before, words_from(0)));
+        $display("STATS %s: configuration reset %0d clk_cfg cycles before the request, clear lost, EVENT_COUNT %0d",
+                 case_name, lead, events);
+      end
     end
 `endif
   endtask
@@ -1237,6 +1344,36 @@ module stats_cases_tb;
     wait_events();
     check_identity("traffic across the test reset");
     expect_register(ADDR_EVENT_COUNT, 160, "traffic across the test reset");
+  endtask
+
+  // ====================================================================
+  // Case bist_not_counted
+  // ====================================================================
+
+  // BIST writes every accumulator word and leaves it zero, and neither
+  // counter moves
+  task automatic case_bist_not_counted();
+    logic [31:0] merges;
+    logic [31:0] writebacks;
+    logic [31:0] merges_after;
+    logic [31:0] writebacks_after;
+    int          nonzero_words;
+    enter_back_mode();
+    back_run(40);
+    check_identity("before BIST");
+    read_statistics(merges, writebacks);
+    bist_through_network();
+    read_statistics(merges_after, writebacks_after);
+    check(merges_after === merges && writebacks_after === writebacks,
+          $sformatf("BIST moved the counters from %0d and %0d to %0d and %0d", merges, writebacks, merges_after,
+                    writebacks_after));
+    back_run(40);
+    check_identity("runs before and after BIST");
+    read_statistics(merges_after, writebacks_after);
+    unload_slab(nonzero_words);
+    check(writebacks_after - writebacks >= 32'(nonzero_words),
+          $sformatf("%0d writebacks since BIST, below the %0d words that the unload returns nonzero",
+                    writebacks_after - writebacks, nonzero_words));
   endtask
 
   // ====================================================================
@@ -1419,6 +1556,7 @@ module stats_cases_tb;
       "reset_core_traffic":      budget = 30000;
       "reset_cfg_traffic":       budget = 40000;
       "reset_test_traffic":      budget = 30000;
+      "bist_not_counted":        budget = 50000;
       "unmapped_addresses":      budget = 15000;
       "clear_edge":              budget = 150000;
       default:                   budget = 1000;
@@ -1437,6 +1575,7 @@ module stats_cases_tb;
       "reset_core_traffic":      case_reset_core_traffic();
       "reset_cfg_traffic":       case_reset_cfg_traffic();
       "reset_test_traffic":      case_reset_test_traffic();
+      "bist_not_counted":        case_bist_not_counted();
       "unmapped_addresses":      case_unmapped_addresses();
       "clear_edge":              case_clear_edge();
       default:                   fail($sformatf("unknown case %s", name));
@@ -1474,7 +1613,7 @@ module stats_cases_tb;
     if (list == "all")
       list = {"all_banks_last_retire,merge_one_tile,merge_distinct_words,sustained_identity,clear_drained,",
               "clear_traffic,first_access_core_reset,reset_core_traffic,reset_cfg_traffic,reset_test_traffic,",
-              "unmapped_addresses,clear_edge"};
+              "bist_not_counted,unmapped_addresses,clear_edge"};
     name = "";
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list.getc(i) == 8'h2C) begin
