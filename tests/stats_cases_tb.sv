@@ -792,7 +792,7 @@ module stats_cases_tb;
     repeat (count) batch.push_back(random_event());
   endfunction
 
-  // Back-projection traffic from a core reset: tables, mode, events
+  // Random events until the port has taken them all
   task automatic back_run(int count);
     descriptor_t batch [$];
     add_random_events(batch, count);
