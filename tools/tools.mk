@@ -99,3 +99,22 @@ equiv-tile: $(BUILD)/flow/torp_tile/detail_place.odb
 	@echo "== torp_tile equivalence of the placed netlist"
 	@cd $(TILE_EQUIV) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched cluster for the ECO: eco_synth_rules,DESIGN,DIR
+# ----------------------------------------------------------------------
+
+# The patched RTL runs through the same script and settings as release
+# 1.3's cluster, so register names and polarity match between the two
+# netlists.
+define eco_synth_rules
+$(2)/synth.hash: FORCE | $(ECO_TREE_TARGET)
+	$$(call write_stamp,tools/synth.tcl $($(1).FILES) $($(1).SDC) $($(1).MACRO_SLOW_LIBS),$($(1).TOP) $(SYNTH_EFFORT) $($(1).BLACKBOX) $(DONT_USE) $($(1).KEEP_MIN_SIZE))
+
+$(2)/synth.v: $(2)/synth.hash
+	@mkdir -p $(2)/logs
+	@echo "== $(1) synth"
+	@$(call synth_env,$(1),$(2)/synth) $(SYNTH) tools/synth.tcl \
+	  > $(2)/logs/synth.log 2>&1 || { tail -40 $(2)/logs/synth.log; exit 1; }
+	@cp $(2)/synth/netlist.v $$@
+endef
