@@ -12,6 +12,7 @@ all: ci
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include protocol/protocol.mk
 -include tests/tests.mk
 -include scripts/checks.mk

@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------
+# eco.mk    Functional ECO on the routed cluster
+# ----------------------------------------------------------------------
+
+ECO_BUILD          := $(BUILD)/eco
+ECO_START_DB       ?= $(FLOW_BUILD)/torp_cluster/final.odb
+ECO_START_NETLIST  ?= $(FLOW_BUILD)/torp_cluster/synth.v
+ECO_DESIGN_JSON    ?= designs/torp_cluster_eco.json
+ECO_TREE_TARGET    ?= eco-tree
+
+# ----------------------------------------------------------------------
+# Patched design
+# ----------------------------------------------------------------------
+
+torp_cluster_eco.TOP             := $(torp_cluster.TOP)
+torp_cluster_eco.FILES           ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON) 2>/dev/null)
+torp_cluster_eco.SDC             := $(torp_cluster.SDC)
+torp_cluster_eco.MACRO_LEFS      := $(torp_cluster.MACRO_LEFS)
+torp_cluster_eco.MACRO_SLOW_LIBS := $(torp_cluster.MACRO_SLOW_LIBS)
+torp_cluster_eco.BLACKBOX        := $(torp_cluster.BLACKBOX)
+torp_cluster_eco.KEEP_MIN_SIZE   := $(torp_cluster.KEEP_MIN_SIZE)
+
+$(eval $(call eco_synth_rules,torp_cluster_eco,$(ECO_BUILD)))
+
+# ----------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------
+
+# Simulation patterns that decide whether a changed pin is the old
+# function with one new term
+ECO_PATTERNS        := 1024
+
+# Fill is taken out this far around each new cell before legalizing
+ECO_PLACE_WINDOW    := 6
+ECO_MAX_DISPLACEMENT := 20
+
+# Chains stay within this share of each other
+ECO_CHAIN_SPREAD    := 0.10
+
+# ----------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------
+
+# Cones of the new and changed registers against the start netlist,
+# written as a patch by instance and pin for the database
+$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(ECO_START_NETLIST) FORCE
+	$(call write_stamp,$(ECO_BUILD)/synth.v $(ECO_START_NETLIST) scripts/eco_patch.py,$(ECO_PATTERNS))
+
+$(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "== torp_cluster eco patch"
+	@python3 scripts/eco_patch.py --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/synth.v \
+	  $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach l,$(torp_cluster.MACRO_SLOW_LIBS),--macro-lib $(l)) \
+	  --patterns $(ECO_PATTERNS) --patch $@.new --report $(ECO_BUILD)/reports/eco_patch.rpt \
+	  > $(ECO_BUILD)/logs/eco_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------
+# Stages on the routed database
+# ----------------------------------------------------------------------
+
+ECO_STAGES             := eco_netlist eco_place eco_connect eco_route eco_repair eco_final
+
+eco_netlist.INPUT      := $(ECO_START_DB)
+eco_place.INPUT        := $(ECO_BUILD)/eco_netlist.odb
+eco_connect.INPUT      := $(ECO_BUILD)/eco_place.odb
+eco_route.INPUT        := $(ECO_BUILD)/eco_connect.odb
+eco_repair.INPUT       := $(ECO_BUILD)/eco_route.odb
+eco_final.INPUT        := $(ECO_BUILD)/eco_repair.odb
+
+eco_netlist.FILES      := $(ECO_BUILD)/patch.txt
+eco_place.FILES        := $(ECO_BUILD)/eco_netlist.changes
+eco_connect.FILES      := $(ECO_BUILD)/eco_netlist.changes
+eco_route.FILES        := $(ECO_BUILD)/eco_netlist.changes $(ECO_BUILD)/eco_connect.changes
+eco_repair.FILES       := $(ECO_BUILD)/eco_netlist.changes $(ECO_BUILD)/eco_connect.changes
+eco_final.FILES        :=
+
+eco_netlist.VARS       :=
+eco_place.VARS         := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT
+eco_connect.VARS       := ECO_CHAIN_SPREAD SCAN_CHAINS SCAN_FIRST_CHAIN
+eco_route.VARS         := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+eco_repair.VARS        := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
+eco_final.VARS         := GDS_FILES
+
+eco_final.HOOKS        := $(GDS_HOOK)
+
+eco_vars       = $(foreach v,$($(1).VARS),$(v)="$(or $($(v)),$(torp_cluster.$(v)))")
+
+define eco_stage_rules
+$(ECO_BUILD)/$(1).hash: $($(1).INPUT) $($(1).FILES) FORCE
+	$$(call write_stamp,$($(1).INPUT) $($(1).FILES) flow/$(1).tcl flow/load.tcl flow/save.tcl $(torp_cluster.SDC) $($(1).HOOKS),$(call eco_vars,$(1)))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "== torp_cluster $(1)"
+	@$(call flow_env,torp_cluster,$(1)) RESULTS=$(ECO_BUILD) CLOCK_TREE_BUILT=1 \
+	  STAGE=$(1) STAGE_IN=$($(1).INPUT) ECO_BUILD=$(ECO_BUILD) $(call eco_vars,$(1)) \
+	  $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+	@grep -h '^stage ' $(ECO_BUILD)/logs/$(1).log || true
+
+.PHONY: $(1)
+$(1): $(ECO_BUILD)/$(1).odb
+endef
+
+$(foreach s,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(s))))
+
+# Each stage that changes connections lists them for the later ones
+$(ECO_BUILD)/eco_netlist.changes: $(ECO_BUILD)/eco_netlist.odb
+$(ECO_BUILD)/eco_connect.changes: $(ECO_BUILD)/eco_connect.odb
+
+.PHONY: eco-synth eco-patch eco
+eco-synth: $(ECO_BUILD)/synth.v
+eco-patch: $(ECO_BUILD)/patch.txt
+eco: eco_final
