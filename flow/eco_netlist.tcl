@@ -102,9 +102,9 @@ while {[gets $file line] >= 0} {
             } else {
                 set net [target $kind $tag]
             }
-            # Clock pins join their tree at the connection stage, at the
-            # leaf nearest to the placed cell
-            if {$pin eq "CLK" || [$net getSigType] eq "CLOCK"} {
+            # Clock pins on a start clock join its tree at the connection
+            # stage, at the leaf nearest to the placed cell
+            if {$kind eq "ref" && ($pin eq "CLK" || [$net getSigType] eq "CLOCK")} {
                 lappend clock_sinks [list $name $pin [$net getName]]
                 continue
             }
