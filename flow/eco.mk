@@ -31,7 +31,7 @@ $(eval $(call eco_synth_rules,torp_cluster_eco,$(ECO_BUILD)))
 ECO_PATTERNS        := 1024
 
 # Fill is taken out this far around each new cell before legalizing
-ECO_PLACE_WINDOW    := 6
+ECO_PLACE_WINDOW    := 10
 ECO_MAX_DISPLACEMENT := 20
 
 # Chains stay within this share of each other

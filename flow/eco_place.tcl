@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
         lassign [$inst getLocation] x y
         dict lappend fill [expr {$y / $window}] $inst
-    } elseif {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "COVER"} {
+    }
+    if {[$inst getPlacementStatus] ni {FIRM COVER}} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -55,13 +56,13 @@ foreach inst [$block getInsts] {
 # cells fixed and new cells as placed so far, repeated until it settles.
 # Clock, supply and wide nets (scan enable, resets) are not counted. A
 # clock gate goes to the middle of its sinks.
+set estimate {}
 proc center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set neighbours {}
-set estimate {}
 foreach name [dict keys $new_cells] {
     set inst [$block findInst $name]
     set others {}
@@ -80,10 +81,59 @@ foreach name [dict keys $new_cells] {
     dict set neighbours $name $others
 }
 
+# A new register whose fan-in reaches start cells through new logic alone
+# goes to the middle of those cells, and stays there, so that a register
+# added beside existing logic is placed beside it.
+proc anchors {inst} {
+    global block new_cells
+    set found {}
+    set seen {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI} && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![dict exists $new_cells [$driver getName]]} {
+                lappend found [center $driver]
+            } elseif {![[$driver getMaster] isSequential]} {
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set fixed {}
+foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set points [anchors $inst]
+    if {![llength $points]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    dict set estimate $name [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    dict set fixed $name 1
+}
+
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30} {
     foreach name [dict keys $new_cells] {
+        if {[dict exists $fixed $name]} continue
         set sum_x 0
         set sum_y 0
         set count 0
