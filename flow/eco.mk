@@ -37,6 +37,11 @@ ECO_MAX_DISPLACEMENT := 20
 # Chains stay within this share of each other
 ECO_CHAIN_SPREAD    := 0.10
 
+# New paths keep the margin target at sign-off, and before routing the
+# target plus the most that routing took from one path in release 1.3
+ECO_TARGET_PS       := 40
+ECO_ROUTING_LOSS_PS := 56
+
 # ----------------------------------------------------------------------
 # Netlist patch
 # ----------------------------------------------------------------------
@@ -59,28 +64,28 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
 # Stages on the routed database
 # ----------------------------------------------------------------------
 
-ECO_STAGES             := eco_netlist eco_place eco_connect eco_route eco_repair eco_final
+ECO_STAGES             := eco_netlist eco_place eco_connect eco_repair eco_route eco_final
 
 eco_netlist.INPUT      := $(ECO_START_DB)
 eco_place.INPUT        := $(ECO_BUILD)/eco_netlist.odb
 eco_connect.INPUT      := $(ECO_BUILD)/eco_place.odb
-eco_route.INPUT        := $(ECO_BUILD)/eco_connect.odb
-eco_repair.INPUT       := $(ECO_BUILD)/eco_route.odb
-eco_final.INPUT        := $(ECO_BUILD)/eco_repair.odb
+eco_repair.INPUT       := $(ECO_BUILD)/eco_connect.odb
+eco_route.INPUT        := $(ECO_BUILD)/eco_repair.odb
+eco_final.INPUT        := $(ECO_BUILD)/eco_route.odb
 
 eco_netlist.FILES      := $(ECO_BUILD)/patch.txt
-eco_place.FILES        := $(ECO_BUILD)/eco_netlist.changes
-eco_connect.FILES      := $(ECO_BUILD)/eco_netlist.changes
-eco_route.FILES        := $(ECO_BUILD)/eco_netlist.changes $(ECO_BUILD)/eco_connect.changes
-eco_repair.FILES       := $(ECO_BUILD)/eco_netlist.changes $(ECO_BUILD)/eco_connect.changes
-eco_final.FILES        :=
+eco_place.FILES        := flow/eco_fill.tcl
+eco_connect.FILES      :=
+eco_repair.FILES       := flow/eco_fill.tcl flow/eco_paths.tcl
+eco_route.FILES        :=
+eco_final.FILES        := flow/eco_paths.tcl
 
 eco_netlist.VARS       :=
 eco_place.VARS         := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT
 eco_connect.VARS       := ECO_CHAIN_SPREAD SCAN_CHAINS SCAN_FIRST_CHAIN
+eco_repair.VARS        := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT HOLD_MARGIN ECO_TARGET_PS ECO_ROUTING_LOSS_PS
 eco_route.VARS         := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-eco_repair.VARS        := MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_MARGIN
-eco_final.VARS         := GDS_FILES
+eco_final.VARS         := GDS_FILES ECO_TARGET_PS
 
 eco_final.HOOKS        := $(GDS_HOOK)
 
@@ -105,9 +110,8 @@ endef
 
 $(foreach s,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(s))))
 
-# Each stage that changes connections lists them for the later ones
-$(ECO_BUILD)/eco_netlist.changes: $(ECO_BUILD)/eco_netlist.odb
-$(ECO_BUILD)/eco_connect.changes: $(ECO_BUILD)/eco_connect.odb
+# Each stage that changes connections lists them in STAGE.changes for
+# the later ones, beside its database
 
 .PHONY: eco-synth eco-patch eco
 eco-synth: $(ECO_BUILD)/synth.v

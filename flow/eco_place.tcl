@@ -8,45 +8,11 @@ set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set eco    $::env(ECO_BUILD)
 set window [expr {round($::env(ECO_PLACE_WINDOW) * $dbu)}]
-set fill_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 
-# New cells of the netlist step
-set new_cells {}
-set file [open $eco/eco_netlist.changes]
-while {[gets $file line] >= 0} {
-    if {[lindex $line 0] eq "new_cell"} { dict set new_cells [lindex $line 1] 1 }
-}
-close $file
+source flow/eco_fill.tcl
 
-# ----------------------------------------------------------------------
-# Start cells locked
-# ----------------------------------------------------------------------
-
-# Fill is what the final stage's filler placement put in: spacers and
-# decaps with a DIST source. Taps and every other cell stay.
-proc is_fill {inst} {
-    global fill_masters
-    if {[$inst getSourceType] ne "DIST"} { return 0 }
-    foreach pattern $fill_masters {
-        if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
-    }
-    return 0
-}
-
-set start {}
-set fill {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $new_cells $name]} continue
-    dict set start $name [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    if {[is_fill $inst]} {
-        lassign [$inst getLocation] x y
-        dict lappend fill [expr {$y / $window}] $inst
-    }
-    if {[$inst getPlacementStatus] ni {FIRM COVER}} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+set new_cells [dict get [read_changes [list $eco/eco_netlist.changes]] new_cell]
+lock_start $block $new_cells $window
 
 # ----------------------------------------------------------------------
 # Places next to the fan-in
@@ -57,11 +23,6 @@ foreach inst [$block getInsts] {
 # Clock, supply and wide nets (scan enable, resets) are not counted. A
 # clock gate goes to the middle of its sinks.
 set estimate {}
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 set neighbours {}
 foreach name [dict keys $new_cells] {
     set inst [$block findInst $name]
@@ -160,28 +121,16 @@ foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25
 # Fill taken out around the places, legalized
 # ----------------------------------------------------------------------
 
-set removed_fill {}
-set taken {}
+set places {}
+foreach name [dict keys $new_cells] { lappend places [dict get $estimate $name] }
+set taken [open_fill $places $window]
+
+# A new load gate drives its sinks without a tree of its own, so it
+# takes the strongest size of its flavour
 foreach name [dict keys $new_cells] {
-    lassign [dict get $estimate $name] x y
-    for {set band [expr {($y - $window) / $window}]} {$band <= ($y + $window) / $window} {incr band} {
-        if {![dict exists $fill $band]} continue
-        set kept {}
-        foreach inst [dict get $fill $band] {
-            if {[dict exists $taken $inst]} continue
-            set box [$inst getBBox]
-            if {[$box xMax] < $x - $window || [$box xMin] > $x + $window || \
-                [$box yMax] < $y - $window || [$box yMin] > $y + $window} {
-                lappend kept $inst
-                continue
-            }
-            lassign [$inst getLocation] fill_x fill_y
-            lappend removed_fill [list [$inst getName] [[$inst getMaster] getName] $fill_x $fill_y [$inst getOrient] \
-                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            dict set taken $inst 1
-            odb::dbInst_destroy $inst
-        }
-        dict set fill $band $kept
+    set inst [$block findInst $name]
+    if {[regexp {^ICGx[0-9p]+_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$flavour]
     }
 }
 
@@ -196,50 +145,10 @@ set displacement $::env(ECO_MAX_DISPLACEMENT)
 detailed_placement -max_displacement [list $displacement $displacement]
 
 # ----------------------------------------------------------------------
-# Fill back where no new cell stands
+# Fill back and checks
 # ----------------------------------------------------------------------
 
-set rows {}
-foreach name [dict keys $new_cells] {
-    set box [[$block findInst $name] getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set db [ord::get_db]
-set restored 0
-set under_new 0
-foreach entry $removed_fill {
-    lassign $entry name master x y orient x_min y_min x_max y_max
-    set overlap 0
-    if {[dict exists $rows $y_min]} {
-        foreach span [dict get $rows $y_min] {
-            if {[lindex $span 0] < $x_max && [lindex $span 1] > $x_min} { set overlap 1; break }
-        }
-    }
-    if {$overlap} { incr under_new; continue }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    $inst setSourceType DIST
-    incr restored
-}
-filler_placement $fill_masters
-global_connect
-
-# ----------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------
-
-# Start cells go back to the status they had, and none may have moved
-set moved {}
-dict for {name entry} $start {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    lassign $entry location orient status
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
-    $inst setPlacementStatus $status
-}
-check_placement
+lassign [close_fill $block $new_cells] under_new moved
 
 set far 0.0
 set sum 0.0
@@ -257,9 +166,8 @@ set lines [list \
     [format "new cells placed          %6d" $count] \
     [format "legalizing, mean move     %9.2f um" [expr {$count ? $sum / $count : 0}]] \
     [format "legalizing, largest move  %9.2f um" $far] \
-    [format "fill taken out            %6d" [llength $removed_fill]] \
+    [format "fill taken out            %6d" $taken] \
     [format "fill under new cells      %6d" $under_new] \
-    [format "fill put back             %6d" $restored] \
     [format "start cells moved         %6d" [llength $moved]]]
 foreach line $lines { puts $report $line; puts "stage eco_place: $line" }
 foreach name $moved { puts $report "  moved $name" }

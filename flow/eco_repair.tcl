@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# eco_repair.tcl    Timing repair of the new and changed nets
+# ----------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/eco_fill.tcl
+source flow/eco_paths.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set eco    $::env(ECO_BUILD)
+set window [expr {round($::env(ECO_PLACE_WINDOW) * $dbu)}]
+
+set changes   [read_changes [list $eco/eco_netlist.changes $eco/eco_connect.changes]]
+set new_cells [dict get $changes new_cell]
+set changed   [dict get $changes changed_net]
+foreach name [dict keys $new_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Scope
+# ----------------------------------------------------------------------
+
+# Repair sees only the new cells and the changed nets. Every start cell
+# and every other net is held, and the holds are lifted again before the
+# database is saved.
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch] || [is_fill $inst]} continue
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $changed [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# ----------------------------------------------------------------------
+# Repair on placement estimates
+# ----------------------------------------------------------------------
+
+# The new nets are not routed yet, so the estimate is the placement one
+# for them; the routed nets keep their global-route estimate shape.
+lock_start $block $new_cells $window
+set places {}
+foreach name [dict keys $new_cells] { lappend places [center [$block findInst $name]] }
+set taken [open_fill $places $window]
+
+estimate_parasitics -placement
+report_eco_paths eco_repair_before $::env(RESULTS)/reports/eco_paths_before_repair.rpt 0
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Cells that repair added are new cells too
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set new_cells [$inst getName] 1 }
+}
+set displacement $::env(ECO_MAX_DISPLACEMENT)
+detailed_placement -max_displacement [list $displacement $displacement]
+lassign [close_fill $block $new_cells] under_new moved
+
+foreach inst $held_insts { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+set target [expr {$::env(ECO_TARGET_PS) + $::env(ECO_ROUTING_LOSS_PS)}]
+set failed [report_eco_paths eco_repair $::env(RESULTS)/reports/eco_paths_placed.rpt $target]
+
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[is_fill $inst]} continue
+    if {![dict exists $before $name]} {
+        lappend added $name
+    } elseif {[dict get $before $name] ne $master} {
+        lappend resized [list $name [dict get $before $name] $master]
+    }
+}
+set start_resized {}
+foreach entry $resized {
+    if {[dict exists $start [lindex $entry 0]]} { lappend start_resized $entry }
+}
+
+set report [open $::env(RESULTS)/reports/eco_repair.rpt w]
+set lines [list \
+    [format "cells added by repair     %6d" [llength $added]] \
+    [format "cells resized             %6d" [llength $resized]] \
+    [format "start cells resized       %6d" [llength $start_resized]] \
+    [format "fill under new cells      %6d" $under_new] \
+    [format "start cells moved         %6d" [llength $moved]] \
+    [format "new path groups under %d ps: %d" $target $failed]]
+foreach line $lines { puts $report $line; puts "stage eco_repair: $line" }
+puts $report "\nadded"
+foreach name $added { puts $report "  $name [[[$block findInst $name] getMaster] getName]" }
+puts $report "\nresized"
+foreach entry $resized { puts $report "  [join $entry { }]" }
+close $report
+if {[llength $moved]} { error "[llength $moved] start cells moved" }
+
+set file [open $eco/eco_repair.changes w]
+foreach name $added { puts $file [list new_cell $name] }
+foreach name [lsort [dict keys $changed]] {
+    if {[$block findNet $name] ne "NULL"} { puts $file [list changed_net $name] }
+}
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            puts $file [list changed_net [[$iterm getNet] getName]]
+        }
+    }
+}
+close $file
+
+source flow/save.tcl
