@@ -64,20 +64,22 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
 # Stages on the routed database
 # ----------------------------------------------------------------------
 
-ECO_STAGES             := eco_netlist eco_place eco_connect eco_repair eco_route eco_final
+ECO_STAGES             := eco_netlist eco_place eco_connect eco_repair eco_route eco_route_repair eco_final
 
 eco_netlist.INPUT      := $(ECO_START_DB)
 eco_place.INPUT        := $(ECO_BUILD)/eco_netlist.odb
 eco_connect.INPUT      := $(ECO_BUILD)/eco_place.odb
 eco_repair.INPUT       := $(ECO_BUILD)/eco_connect.odb
 eco_route.INPUT        := $(ECO_BUILD)/eco_repair.odb
-eco_final.INPUT        := $(ECO_BUILD)/eco_route.odb
+eco_route_repair.INPUT := $(ECO_BUILD)/eco_route.odb
+eco_final.INPUT        := $(ECO_BUILD)/eco_route_repair.odb
 
 eco_netlist.FILES      := $(ECO_BUILD)/patch.txt
 eco_place.FILES        := flow/eco_fill.tcl
 eco_connect.FILES      :=
 eco_repair.FILES       := flow/eco_fill.tcl flow/eco_paths.tcl
 eco_route.FILES        :=
+eco_route_repair.FILES := flow/eco_fill.tcl flow/eco_paths.tcl
 eco_final.FILES        := flow/eco_paths.tcl
 
 eco_netlist.VARS       :=
@@ -85,8 +87,10 @@ eco_place.VARS         := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT
 eco_connect.VARS       := ECO_CHAIN_SPREAD SCAN_CHAINS SCAN_FIRST_CHAIN
 eco_repair.VARS        := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT HOLD_MARGIN ECO_TARGET_PS ECO_ROUTING_LOSS_PS
 eco_route.VARS         := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+eco_route_repair.VARS  := ECO_PLACE_WINDOW HOLD_MARGIN ECO_TARGET_PS
 eco_final.VARS         := GDS_FILES ECO_TARGET_PS
 
+eco_route_repair.HOOKS := $(ROUTE_REPAIR_HOOK)
 eco_final.HOOKS        := $(GDS_HOOK)
 
 eco_vars       = $(foreach v,$($(1).VARS),$(v)="$(or $($(v)),$(torp_cluster.$(v)))")
@@ -117,3 +121,46 @@ $(foreach s,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(s))))
 eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/patch.txt
 eco: eco_final
+
+# ----------------------------------------------------------------------
+# Hand-off views of the ECO cluster
+# ----------------------------------------------------------------------
+
+# As the release 1.3 cluster's views (views.mk), from the ECO database
+ECO_FINAL      := $(ECO_BUILD)/final
+ECO_VIEWS      := $(ECO_BUILD)/views
+ECO_MODELS     := $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/torp_cluster_$(c).lib)
+ECO_SDCS       := $(foreach m,$(VIEW_MODES),$(ECO_VIEWS)/torp_cluster_$(m).sdc)
+ECO_COPIES     := $(foreach k,gds v spef,$(ECO_VIEWS)/torp_cluster.$(k))
+
+$(ECO_BUILD)/views.hash: $(ECO_BUILD)/eco_final.odb FORCE
+	$(call write_stamp,$(ECO_FINAL).odb $(ECO_FINAL).spef flow/cluster_views.tcl flow/load.tcl $(VIEWS_HOOK) \
+	  $(torp_cluster.SDC) $(torp_cluster.SHIFT_SDC) $(foreach c,$(VIEW_CORNERS),$(TILE_VIEWS)/torp_tile_$(c).lib),$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(ECO_VIEWS)/torp_cluster.lef: $(ECO_BUILD)/views.hash
+	@mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/logs
+	@sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $(torp_cluster.SDC) > $(ECO_BUILD)/torp_cluster_model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "== torp_cluster eco views $$corner"; \
+	  $(call flow_env,torp_cluster,views) STAGE=views VIEW_ROLE=model CORNERS=$$corner VIEWS=$(ECO_VIEWS) \
+	    CLOCK_TREE_BUILT=1 SDC=$(ECO_BUILD)/torp_cluster_model.sdc STAGE_IN=$(ECO_FINAL).odb \
+	    $(PNR) flow/cluster_views.tcl > $(ECO_BUILD)/logs/model_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/model_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  echo "== torp_cluster eco views $$mode SDC"; \
+	  $(call flow_env,torp_cluster,views) STAGE=views VIEW_ROLE=sdc MODE=$$mode VIEWS=$(ECO_VIEWS) \
+	    SDC=constraints/torp_cluster_$$mode.sdc STAGE_IN=$(ECO_FINAL).odb \
+	    $(PNR) flow/cluster_views.tcl > $(ECO_BUILD)/logs/sdc_$$mode.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+
+$(ECO_MODELS) $(ECO_SDCS): $(ECO_VIEWS)/torp_cluster.lef
+
+$(ECO_COPIES): $(ECO_VIEWS)/torp_cluster.%: $(ECO_BUILD)/eco_final.odb
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_FINAL).$* $@
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/torp_cluster.lef $(ECO_MODELS) $(ECO_SDCS) $(ECO_COPIES)
+	@ls -l $(ECO_VIEWS)

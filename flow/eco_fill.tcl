@@ -126,3 +126,40 @@ proc read_changes {files} {
     }
     return $changes
 }
+
+# Repair sees only the new cells and the changed nets. Every start cell
+# and every other net is held until release_scope.
+proc hold_scope {block new_cells changed} {
+    global held_insts held_nets
+    set held_insts {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch] || [is_fill $inst]} continue
+        $inst setDoNotTouch 1
+        lappend held_insts $inst
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[dict exists $changed [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
+proc release_scope {} {
+    global held_insts held_nets
+    foreach inst $held_insts { $inst setDoNotTouch 0 }
+    foreach net $held_nets { $net setDoNotTouch 0 }
+}
+
+# Nets of the new cells count as changed
+proc add_cell_nets {block new_cells changed} {
+    foreach name [dict keys $new_cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
+        }
+    }
+    return $changed
+}

@@ -14,32 +14,9 @@ set window [expr {round($::env(ECO_PLACE_WINDOW) * $dbu)}]
 set changes   [read_changes [list $eco/eco_netlist.changes $eco/eco_connect.changes]]
 set new_cells [dict get $changes new_cell]
 set changed   [dict get $changes changed_net]
-foreach name [dict keys $new_cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] 1 }
-    }
-}
+set changed   [add_cell_nets $block $new_cells $changed]
+hold_scope $block $new_cells $changed
 
-# ----------------------------------------------------------------------
-# Scope
-# ----------------------------------------------------------------------
-
-# Repair sees only the new cells and the changed nets. Every start cell
-# and every other net is held, and the holds are lifted again before the
-# database is saved.
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch] || [is_fill $inst]} continue
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-}
-set held_nets {}
-foreach net [$block getNets] {
-    if {[dict exists $changed [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
-}
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
@@ -68,8 +45,7 @@ set displacement $::env(ECO_MAX_DISPLACEMENT)
 detailed_placement -max_displacement [list $displacement $displacement]
 lassign [close_fill $block $new_cells] under_new moved
 
-foreach inst $held_insts { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
+release_scope
 
 # ----------------------------------------------------------------------
 # Report

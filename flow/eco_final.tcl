@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# eco_final.tcl    Extraction, final timing and the ECO's GDS
+# ----------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/eco_paths.tcl
+
+# Fill, which the earlier stages already put back where it was taken
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Extraction and timing, slow and fast
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    > $results/reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $results/reports/final_hold.rpt
+puts [format "stage eco_final: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+report_eco_paths eco_final $results/reports/eco_paths_final.rpt $::env(ECO_TARGET_PS)
+report_tns
+report_design_area
+
+# Database, DEF, netlist and GDS under the names that sign-off reads
+write_db  $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v
+source $::env(GDS_HOOK)
+
+source flow/save.tcl
