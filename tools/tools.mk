@@ -14,6 +14,7 @@ ROUTE_REPAIR_HOOK := tools/hooks/repair_routed.tcl
 GDS_HOOK          := tools/hooks/write_gds.tcl
 REPAIR_SETTINGS_HOOK := tools/hooks/repair_settings.tcl
 VIEWS_HOOK        := tools/hooks/timing_model.tcl
+ECO_REPAIR_HOOK   := tools/hooks/repair_routed_eco.tcl
 
 # ----------------------------------------------------------------------
 # Synthesis of one level: synth_rules,DESIGN
