@@ -47,14 +47,18 @@ ECO_ROUTING_LOSS_PS := 56
 # ----------------------------------------------------------------------
 
 # Cones of the new and changed registers against the start netlist,
-# written as a patch by instance and pin for the database
-$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(ECO_START_NETLIST) FORCE
-	$(call write_stamp,$(ECO_BUILD)/synth.v $(ECO_START_NETLIST) scripts/eco_patch.py,$(ECO_PATTERNS))
+# written as a patch by instance and pin for the database. The start
+# database's own netlist, written beside it, shows where repair changed
+# the logic around a start net.
+ECO_START_ROUTED   = $(basename $(ECO_START_DB)).v
+
+$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(ECO_START_NETLIST) $(ECO_START_DB) FORCE
+	$(call write_stamp,$(ECO_BUILD)/synth.v $(ECO_START_NETLIST) $(ECO_START_ROUTED) scripts/eco_patch.py,$(ECO_PATTERNS))
 
 $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@echo "== torp_cluster eco patch"
-	@python3 scripts/eco_patch.py --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/synth.v \
+	@python3 scripts/eco_patch.py --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/synth.v --routed $(ECO_START_ROUTED) \
 	  $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach l,$(torp_cluster.MACRO_SLOW_LIBS),--macro-lib $(l)) \
 	  --patterns $(ECO_PATTERNS) --patch $@.new --report $(ECO_BUILD)/reports/eco_patch.rpt \
 	  > $(ECO_BUILD)/logs/eco_patch.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1; }
@@ -90,7 +94,7 @@ eco_route.VARS         := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 eco_route_repair.VARS  := ECO_PLACE_WINDOW HOLD_MARGIN ECO_TARGET_PS
 eco_final.VARS         := GDS_FILES ECO_TARGET_PS
 
-eco_route_repair.HOOKS := $(ROUTE_REPAIR_HOOK)
+eco_route_repair.HOOKS := $(ECO_REPAIR_HOOK)
 eco_final.HOOKS        := $(GDS_HOOK)
 
 eco_vars       = $(foreach v,$($(1).VARS),$(v)="$(or $($(v)),$(torp_cluster.$(v)))")
@@ -103,7 +107,8 @@ $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@echo "== torp_cluster $(1)"
 	@$(call flow_env,torp_cluster,$(1)) RESULTS=$(ECO_BUILD) CLOCK_TREE_BUILT=1 \
-	  STAGE=$(1) STAGE_IN=$($(1).INPUT) ECO_BUILD=$(ECO_BUILD) $(call eco_vars,$(1)) \
+	  STAGE=$(1) STAGE_IN=$($(1).INPUT) ECO_BUILD=$(ECO_BUILD) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+	  $(call eco_vars,$(1)) \
 	  $(PNR) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(ECO_BUILD)/logs/$(1).log; exit 1; }
 	@grep -h '^stage ' $(ECO_BUILD)/logs/$(1).log || true
@@ -164,3 +169,25 @@ $(ECO_COPIES): $(ECO_VIEWS)/torp_cluster.%: $(ECO_BUILD)/eco_final.odb
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/torp_cluster.lef $(ECO_MODELS) $(ECO_SDCS) $(ECO_COPIES)
 	@ls -l $(ECO_VIEWS)
+
+# ----------------------------------------------------------------------
+# Netlist check
+# ----------------------------------------------------------------------
+
+# The ECO netlist against the patched synthesis, register by register
+# and by proof where their logic differs, with the scan outputs left out.
+# It is a quick check ahead of sign-off's equivalence. Release 1.3's own
+# routed netlist must fail it.
+eco_compare = python3 scripts/eco_patch.py --old $(1) --new $(ECO_BUILD)/synth.v \
+                $(foreach l,$(SLOW_LIBS),--lib $(l)) $(foreach l,$(torp_cluster.MACRO_SLOW_LIBS),--macro-lib $(l)) \
+                --patterns $(ECO_PATTERNS) --expect-equal --ignore-port 'scan_out*' --patch /dev/null --report $(2)
+
+.PHONY: eco-compare eco-compare-bad
+eco-compare: $(ECO_BUILD)/eco_final.odb
+	@$(call eco_compare,$(ECO_FINAL).v,$(ECO_BUILD)/reports/eco_compare.rpt)
+
+eco-compare-bad: $(ECO_BUILD)/synth.v
+	@mkdir -p $(ECO_BUILD)/reports
+	@if $(call eco_compare,$(basename $(ECO_START_DB)).v,$(ECO_BUILD)/reports/eco_compare_bad.rpt); then \
+	  echo "eco-compare passed release 1.3's netlist"; exit 1; fi; \
+	  echo "eco-compare rejected release 1.3's netlist, as it must"

@@ -39,8 +39,9 @@ proc output_net {inst} {
     return NULL
 }
 
-# Nets of a buffer tree below a root that feed pins other than buffers,
-# with the place of their driver
+# Nets of a buffer tree below a root that feed registers or macros, with
+# the place of their driver. A net that feeds only clock gates is not a
+# leaf, since the gates' own sinks hang a level further down.
 proc leaves {root} {
     set found {}
     set queue [list $root]
@@ -50,10 +51,13 @@ proc leaves {root} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            set master [$inst getMaster]
             if {[is_buffer $inst]} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} { lappend queue $next }
-            } else {
+            } elseif {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                set leaf 1
+            } elseif {![$master isSequential]} {
                 set leaf 1
             }
         }

@@ -24,6 +24,25 @@ report_eco_paths eco_final $results/reports/eco_paths_final.rpt $::env(ECO_TARGE
 report_tns
 report_design_area
 
+# Cells and area added, gross and without fill, against the goals
+source flow/eco_fill.tcl
+set eco [file dirname $results/x]
+set changes [read_changes [list $eco/eco_netlist.changes $eco/eco_repair.changes $eco/eco_route_repair.changes]]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set added 0
+set area 0.0
+foreach name [dict keys [dict get $changes new_cell]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    incr added
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set removed [dict size [dict get $changes removed_cell]]
+puts [format "stage eco_final: cells added, gross %d (goal 1500), area %.2f um2 (goal 150), removed %d" \
+    $added $area $removed]
+
 # Database, DEF, netlist and GDS under the names that sign-off reads
 write_db  $results/final.odb
 write_def $results/final.def

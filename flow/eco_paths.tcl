@@ -19,19 +19,21 @@ proc eco_group_slack {from to} {
     return $slack
 }
 
-proc eco_cells {pattern} { return [get_cells -quiet $pattern] }
+proc eco_cells {patterns} { return [get_cells -quiet $patterns] }
 
-proc eco_pins {pattern pin} {
-    set cells [get_cells -quiet $pattern]
+proc eco_pins {patterns pin} {
+    set cells [get_cells -quiet $patterns]
     if {![llength $cells]} { return {} }
     return [get_pins -quiet -of_objects $cells -filter "name == $pin"]
 }
 
 proc report_eco_paths {stage report target} {
+    set counters {u_counters.merge_count* u_counters.writeback_count*}
     set groups [list \
         "coalescer to bank bits"   {}                                             [eco_pins {u_spine.g_bank*.u_coalescer.*_bit$*} D] \
         "bank bits to sum stage"   [eco_cells {u_spine.g_bank*.u_coalescer.*_bit$*}] [eco_pins {u_spine.*_sum*} D] \
-        "sum stage to counters"    [eco_cells {u_spine.*_sum*}]                    [eco_pins {u_counters.*back_count*} D] \
+        "sum stage to counters"    [eco_cells {u_spine.*_sum*}]                    [eco_pins $counters D] \
+        "counter increments"       [eco_cells $counters]                           [eco_pins $counters D] \
         "sum stage to load gates"  [eco_cells {u_spine.*_sum*}]                    [eco_pins {u_counters.u_*_gate.u_cell} ENA] \
         "clear to counters"        [eco_cells {u_core_regs.state*}]                [eco_pins {u_counters.*} D] \
         "read mux"                 {}                                             [eco_pins {u_core_regs.xfer_rdata*} D] \

@@ -33,8 +33,9 @@ set taken [open_fill $places $window]
 
 estimate_parasitics -placement
 report_eco_paths eco_repair_before $::env(RESULTS)/reports/eco_paths_before_repair.rpt 0
+set target [expr {$::env(ECO_TARGET_PS) + $::env(ECO_ROUTING_LOSS_PS)}]
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $target
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Cells that repair added are new cells too
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
 }
 set displacement $::env(ECO_MAX_DISPLACEMENT)
 detailed_placement -max_displacement [list $displacement $displacement]
+
 lassign [close_fill $block $new_cells] under_new moved
 
 release_scope
@@ -52,7 +54,6 @@ release_scope
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-set target [expr {$::env(ECO_TARGET_PS) + $::env(ECO_ROUTING_LOSS_PS)}]
 set failed [report_eco_paths eco_repair $::env(RESULTS)/reports/eco_paths_placed.rpt $target]
 
 set added {}

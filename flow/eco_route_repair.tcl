@@ -32,7 +32,7 @@ open_fill $places $window
 foreach inst [$block getInsts] {
     if {[dict exists $new_cells [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
-source $::env(ROUTE_REPAIR_HOOK)
+source $::env(ECO_REPAIR_HOOK)
 
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && ![is_fill $inst]} { dict set new_cells [$inst getName] 1 }

@@ -194,6 +194,8 @@ class Netlist:
                 continue
             master = head
             name = words[1].lstrip("\\")
+            if master not in self.cells and "." not in statement:
+                continue
             instance = Instance(name, master)
             bus_widths = self.bus_widths(master)
             position = 2
@@ -592,10 +594,14 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--macro-lib", action="append", default=[])
+    parser.add_argument("--routed", help="netlist of the start database")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--patterns", type=int, default=1024)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="fail unless the two netlists match register by register")
+    parser.add_argument("--ignore-port", action="append", default=[])
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -611,6 +617,8 @@ def main():
     new = Netlist(arguments.new, cells)
     matcher = Matcher(old, new)
     old_simulator = Simulator(old, boundary_name)
+    routed = Netlist(arguments.routed, cells) if arguments.routed else None
+    routed_simulator = Simulator(routed, boundary_name) if routed else None
     new_simulator = Simulator(new, boundary_name)
 
     lines = []
@@ -663,6 +671,8 @@ def main():
                 continue
             pins_to_compare.append((name, old_name, pin, instance.pins[pin], old_instance.pins.get(pin)))
     for port in new.outputs:
+        if any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in arguments.ignore_port):
+            continue
         pins_to_compare.append(("port", "port", port, port, port if port in old.loads else None))
 
     changed = []
@@ -682,22 +692,53 @@ def main():
             changed.append((name, old_name, pin))
     changed.sort()
 
+    if arguments.expect_equal:
+        with open(arguments.report, "w") as handle:
+            handle.write(f"new registers {len(new_registers)}\n")
+            for name in new_registers:
+                handle.write(f"  new      {name}\n")
+            handle.write(f"changed pins  {len(changed)}\n")
+            for name, old_name, pin in changed:
+                handle.write(f"  changed  {old_name}/{pin}\n")
+            handle.write(f"restructured  {len(restructured)} pins proved equal\n")
+        verdict = "equal" if not new_registers and not changed else "DIFFERENT"
+        print(f"eco compare: {len(new_registers)} new registers, {len(changed)} changed pins, "
+              f"{len(restructured)} restructured pins proved equal: {verdict}")
+        sys.exit(0 if verdict == "equal" else 1)
+
     # References into the start database, by instance and pin
     references = {}
 
+    # Repair may have rebuilt logic around a start net while keeping its
+    # driver's name, so each place in the routed netlist is checked to
+    # carry the start net's function before the patch names it.
     def reference(old_net):
         if old_net in references:
             return references[old_net]
-        tag = f"r{len(references)}"
+        candidates = []
         driver = old.driver.get(old_net)
-        words = []
         if driver and driver[0] != "port":
-            words += ["driver", driver[0], driver[1]]
-        for load in old.loads.get(old_net, [])[:4]:
+            candidates.append(("driver", driver[0], driver[1]))
+        for load in old.loads.get(old_net, [])[:8]:
             if load[0] != "port":
-                words += ["load", load[0], load[1]]
+                candidates.append(("load", load[0], load[1]))
         if driver and driver[0] == "port":
-            words += ["port", driver[1]]
+            candidates.append(("port", driver[1], None))
+        words = []
+        expected = old_simulator.evaluate(old_net, values, width)
+        for kind, name, pin in candidates:
+            if routed is not None:
+                if kind == "port":
+                    routed_net = name if name in routed.driver else None
+                else:
+                    routed_net = routed.instances[name].pins.get(pin) if name in routed.instances else None
+                if routed_net is None or routed_simulator.evaluate(routed_net, values, width) != expected:
+                    continue
+            words += [kind, name] + ([pin] if pin else [])
+        if not words:
+            references[old_net] = None
+            return None
+        tag = f"r{len(references)}"
         lines.append(" ".join(["ref", tag] + [brace(w) for w in words]))
         references[old_net] = tag
         return tag
@@ -731,7 +772,7 @@ def main():
             mapped = matcher.map_net(current)
             if mapped is not None and is_tie(old, mapped):
                 mapped = None
-            if mapped is not None:
+            if mapped is not None and reference(mapped) is not None:
                 result[current] = ("ref", reference(mapped))
                 stack.pop()
                 continue
@@ -906,15 +947,9 @@ def find_front(new_simulator, old_simulator, new_net, old_net, values, width, ol
     mask = (1 << width) - 1
     target = new_simulator.evaluate(new_net, values, width)
     before = old_simulator.evaluate(old_net, values, width)
-    new_support = new_simulator.support(new_net) - old_boundary
-    if not new_support or target == before:
+    if target == before:
         return None
-    candidates = []
-    for net in new_simulator.cone(new_net)[1:]:
-        support = new_simulator.support(net)
-        if not support & new_support:
-            continue
-        candidates.append((len(new_simulator.cone(net)), net))
+    candidates = [(len(new_simulator.cone(net)), net) for net in new_simulator.cone(new_net)[1:]]
     for _, net in sorted(candidates):
         term = new_simulator.evaluate(net, values, width)
         if target == before & term:
