@@ -21,6 +21,15 @@ report_checks -path_delay min -corner fast -group_path_count 10 > $results/repor
 puts [format "stage eco_final: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 report_eco_paths eco_final $results/reports/eco_paths_final.rpt $::env(ECO_TARGET_PS)
+
+# Shift mode, which the new scan links join
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_checks -path_delay min -corner fast -group_path_count 10 > $results/reports/final_shift_hold.rpt
+puts [format "stage eco_final: shift mode setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_tns
 report_design_area
 

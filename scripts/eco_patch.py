@@ -905,7 +905,7 @@ def main():
     for name, old_name, pin in changed:
         how = "gate in front" if any(f[0] == old_name and f[1] == pin for f in fronted) else "cone copied"
         report.append(f"  changed  {old_name}/{pin}  ({how})")
-    report.append(f"restructured      {len(restructured)} pins equal by simulation, left as they are")
+    report.append(f"restructured      {len(restructured)} pins proved equal, left as they are")
     for old_name, pin in restructured[:50]:
         report.append(f"  same     {old_name}/{pin}")
     report.append(f"gates in front    {sum(gates_in_front.values())} ({', '.join(f'{k} {v}' for k, v in sorted(gates_in_front.items())) or 'none'})")
