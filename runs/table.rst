@@ -73,6 +73,7 @@ R61    2026-12-24  75083f5  cluster  detail place  +26.5     0.0         +3.9   
 R61    2026-12-24  75083f5  cluster  final         +61.0     0.0         +11.2     n/a       0      110341     n/a
 R62    2026-12-24  e13a31e  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
 R62    2026-12-24  e13a31e  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
+R63    2026-12-24  9fca0a8  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -148,4 +149,6 @@ R60           ``r60_hold_cause.rst``: the top's hold misses at global route
 R61, R62      ``r61_release13.rst``: ``make signoff`` of the clock-gated top
               at 75083f5 and e13a31e, the idle cause in the rotators, the
               release 1.3 targets, hold paths and gate enables
+R63           ``r63_eco_layout.rst``: the statistics ECO on release 1.3's
+              routed top, its cells, faults found and new path timing
 ============  ==================================================================
