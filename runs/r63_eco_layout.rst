@@ -5,8 +5,9 @@
 R63 Release 1.4: the statistics ECO on release 1.3's routed top
 ===============================================================
 
-The ECO stages of ``flow/eco.mk`` at 9fca0a8 were run with ``THREADS=4`` through
-``make eco_final eco-views eco-compare eco-compare-bad``. The start
+The ECO stages of ``flow/eco.mk`` at 9fca0a8 were run with
+``THREADS=4`` through ``make eco_final eco-views eco-compare
+eco-compare-bad``. The start
 database and netlists were release 1.3's routed top and its synthesized
 netlist from a clean build of the release 1.3 sources, whose final
 figures equal R62's (setup +62.7 ps, hold +12.2 ps, 110,368 um2), given
@@ -107,6 +108,11 @@ router violations                0           0
 antenna violations               n/a         0
 ===============================  ==========  ==========
 
+``make gate-enables GATE_STAGE=final`` on the ECO database passes: 136
+gates at 40 ps or more, the worst 97.8 ps at the image port's input
+gate as in release 1.3, and the new load gates at 300.5 ps
+(``WRITEBACK_COUNT``) and 322.6 ps (``MERGE_COUNT``).
+
 Repair on placement estimates added 431 cells, among them 50 buffers
 for slew, 107 for setup and 285 hold buffers on 58 endpoints, and removed
 13 buffers. The repair on extracted routes added one cell and resized
@@ -120,8 +126,6 @@ flops (4.1% apart).
 
 * Sign-off of the ECO (equivalence, rtl, frozen layout, DRC, LVS, drop,
   power and the bench on the ECO netlist) and the project's own checks
-  on the ECO layout (gate enables, flat timing, scan shift, four-state
-  reset, idle ratio).
-* The gate enables of the two new load gates were read only as the sum
-  stage to load gate paths above, not with ``make gate-enables``.
+  on the ECO layout other than the gate enables (flat timing, scan
+  shift, four-state reset, idle ratio).
 * The 285 hold buffers were not traced path by path.
