@@ -26,8 +26,7 @@ $(eval $(call eco_synth_rules,torp_cluster_eco,$(ECO_BUILD)))
 # Settings by stage
 # ----------------------------------------------------------------------
 
-# Simulation patterns that decide whether a changed pin is the old
-# function with one new term
+# Random patterns a cone is simulated with, ahead of its proof
 ECO_PATTERNS        := 1024
 
 # Fill is taken out this far around each new cell before legalizing
@@ -68,6 +67,8 @@ $(ECO_BUILD)/patch.txt: $(ECO_BUILD)/patch.hash
 # Stages on the routed database
 # ----------------------------------------------------------------------
 
+# Each stage that changes connections lists them in STAGE.changes beside
+# its database, for the later stages
 ECO_STAGES             := eco_netlist eco_place eco_connect eco_repair eco_route eco_route_repair eco_final
 
 eco_netlist.INPUT      := $(ECO_START_DB)
@@ -101,7 +102,7 @@ eco_vars       = $(foreach v,$($(1).VARS),$(v)="$(or $($(v)),$(torp_cluster.$(v)
 
 define eco_stage_rules
 $(ECO_BUILD)/$(1).hash: $($(1).INPUT) $($(1).FILES) FORCE
-	$$(call write_stamp,$($(1).INPUT) $($(1).FILES) flow/$(1).tcl flow/load.tcl flow/save.tcl $(torp_cluster.SDC) $($(1).HOOKS),$(call eco_vars,$(1)))
+	$$(call write_stamp,$($(1).INPUT) $($(1).FILES) flow/$(1).tcl flow/load.tcl flow/save.tcl $(torp_cluster.SDC) $(torp_cluster.SHIFT_SDC) $($(1).HOOKS),$(call eco_vars,$(1)))
 
 $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
@@ -118,9 +119,6 @@ $(1): $(ECO_BUILD)/$(1).odb
 endef
 
 $(foreach s,$(ECO_STAGES),$(eval $(call eco_stage_rules,$(s))))
-
-# Each stage that changes connections lists them in STAGE.changes for
-# the later ones, beside its database
 
 .PHONY: eco-synth eco-patch eco
 eco-synth: $(ECO_BUILD)/synth.v
