@@ -77,6 +77,7 @@ R63    2026-12-24  3a61ef1  tile     detail place  +15.6     0.0         -7.3   
 R63    2026-12-24  3a61ef1  tile     final         +23.2     0.0         +11.9     0         0      5850       38223
 R63    2026-12-24  3a61ef1  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
 R63    2026-12-24  3a61ef1  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
+R66    2026-12-24  9fca0a8  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -155,4 +156,6 @@ R61, R62      ``r61_release13.rst``: ``make signoff`` of the clock-gated top
 R63 to R65    ``r63_release13.rst``: release 1.3's clean ``make signoff`` at
               3a61ef1 and both release runs, the flat skew's cause and
               the image port gates' enable margins
+R66           ``r66_eco_layout.rst``: the statistics ECO on release 1.3's
+              routed top, its cells, faults found and new path timing
 ============  ==================================================================
