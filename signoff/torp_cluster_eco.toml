@@ -1,0 +1,196 @@
+# ----------------------------------------------------------------------
+# torp_cluster_eco.toml    Sign-off of the statistics ECO on the top
+# ----------------------------------------------------------------------
+
+include = ["signoff/torp_cluster.limits.toml", "signoff/torp_cluster_bumps.toml"]
+design  = "designs/torp_cluster_eco.json"
+patience = 3
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/torp_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/torp_cluster_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# 1687 access: the chip's TAP takes 40% of the tck period on each side
+[[timing.port]]
+name      = "ijtag_*"
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Scan: 100 ps in functional mode, where nothing outside uses them,
+# and 4 ns in shift mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# The functional budgets hold in shift mode too
+[[timing.port]]
+name      = "evt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "fwd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "img_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+[files]
+synth = "build/eco/synth.v"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "torp_tile"
+lef  = "build/flow/torp_tile/views/torp_tile.lef"
+gds  = "build/flow/torp_tile/final.gds"
+lib  = { slow = "build/flow/torp_tile/views/torp_tile_slow.lib", typical = "build/flow/torp_tile/views/torp_tile_typical.lib", fast = "build/flow/torp_tile/views/torp_tile_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# Register fields are at most 16 bits wide (interface 6.2), so a write
+# ignores the upper half of the 32-bit data port
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register field lies above bit 15, and writes ignore the upper half"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n", "ijtag_reset_n"]
+reason = "each port reset passes its own domain's reset synchronizer before any other flop"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset.rst_n", "u_core_reset.rst_n[10]"]
+reason = "each side of the register handshake sees the other side's reset state through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.xfer_req", "u_core_regs.xfer_ack", "u_dispatcher.busy", "u_ijtag.bist_start", "u_ijtag.clock_force", "u_ijtag.tile_disable", "u_spine.u_bist.bist_done"]
+reason = "handshake request and acknowledge, tile busy and BIST done, and the 1687 control bits, each a level held until the far side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.xfer_we", "u_cfg_regs.xfer_addr", "u_cfg_regs.xfer_wdata"]
+reason = "held from the request until the acknowledge, and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.xfer_rdata"]
+reason = "held from the acknowledge until the request falls, and taken only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.g_bank[*].u_bank.u_acc_sram.bist_fail", "u_spine.g_bank[*].u_bank.u_image_sram.bist_fail"]
+reason = "the fail flags hold from BIST done until the next start, and the BIST segment captures them only behind the synchronized done"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties the scan outputs low"
+
+# ----------------------------------------------------------------------
+# Frozen start
+# ----------------------------------------------------------------------
+
+# The ECO starts from release 1.3's routed top, which make builds
+# unchanged. New cells take sites whose filler was removed under them,
+# and fill is put back, so filler and decap instances are the only
+# start cells that leave. Cells of the old cones left without a load are
+# removed. New flops are clock sinks of the start tree, beside the two
+# new load gates of the counters.
+[frozen]
+start  = "build/flow/torp_cluster/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_counters.u_merge_gate*", "u_counters.u_writeback_gate*", "u_counters.merge_count*", "u_counters.writeback_count*", "u_spine.merge_sum*", "u_spine.writeback_sum*", "u_spine.g_bank*.u_bank.u_coalescer.merge_bit*", "u_spine.g_bank*.u_bank.u_coalescer.writeback_bit*"]
+reason = "filler and decap removed under new cells and put back; new load gates and new flops as sinks of the start tree"
+
+# ----------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
