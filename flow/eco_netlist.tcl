@@ -14,9 +14,17 @@ proc area_of {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# Hierarchical names keep their bus brackets escaped in the database, as
+# the start netlist's instances have them. A new instance named with bare
+# brackets reads back from the DEF as a different name, so that its pins
+# drop out of the extracted parasitics.
+proc database_name {name} {
+    return [string map {"\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc find_inst {name} {
     global block
-    set inst [$block findInst $name]
+    set inst [$block findInst [database_name $name]]
     if {$inst eq "NULL"} { error "no instance $name in the start database" }
     return $inst
 }
@@ -32,7 +40,7 @@ proc resolve {words} {
             if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} { return [$bterm getNet] }
             continue
         }
-        set inst [$block findInst $name]
+        set inst [$block findInst [database_name $name]]
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} { return [$iterm getNet] }
@@ -87,6 +95,7 @@ while {[gets $file line] >= 0} {
         cell -
         register {
             lassign $words name master_name
+            set name [database_name $name]
             if {[$block findInst $name] ne "NULL"} { error "instance $name is already in the database" }
             set master [scan_master $master_name]
             if {$master eq "NULL"} { error "no master $master_name" }
@@ -105,7 +114,7 @@ while {[gets $file line] >= 0} {
             # Clock pins on a start clock join its tree at the connection
             # stage, at the leaf nearest to the placed cell
             if {$kind eq "ref" && ($pin eq "CLK" || [$net getSigType] eq "CLOCK")} {
-                lappend clock_sinks [list $name $pin [$net getName]]
+                lappend clock_sinks [list [database_name $name] $pin [$net getName]]
                 continue
             }
             [$inst findITerm $pin] connect $net
