@@ -30,11 +30,15 @@ all: ci
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-bench idle-cases ci-flow
+ci: ci-bench idle-cases stats-cases ci-flow
 
+# Release 1.4's configuration reads the patched tree, which eco-tree
+# builds under build/
 ci-bench:
 	signoff run signoff/torp_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_tile
 	signoff run signoff/torp_cluster.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_cluster
+	$(MAKE) --no-print-directory eco-tree
+	signoff run signoff/torp_cluster_eco.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_cluster_eco
 
 # ----------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout

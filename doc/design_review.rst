@@ -767,4 +767,20 @@ R52     check-idle (11 resumes at 2 cycles) and the bench's resume figure
         (0 added) on R61 and R62; idle case event_after_idle
 R53     make hold-paths before (runs/r60) and after (runs/r61 section 4);
         hold buffers 4,838 to 2,319 (make cell-growth, R62)
+R54     directed case all_banks_last_retire (make stats-cases, RTL, three
+        seeds); the in-flight assertion on every locked bench run of
+        make eco-bench; eco-asserts-bad (a sum stage seven edges late
+        stops the workload run); the case on the ECO netlist not yet run
+R55     directed cases sustained_identity, clear_drained, clear_traffic
+        and first_access_core_reset (make stats-cases, RTL); not yet run
+        on the ECO netlist
+R56     sign-off's frozen check of signoff/torp_cluster_eco.toml on the
+        ECO layout: 1,176 cells added, 162 removed, 0 resized, 0 moved
+        (runs/r66, R67)
+R57     the ECO netlist step's report (746 cells and 95.11 um2 added,
+        162 and 19.62 um2 removed) and the frozen check's cells_added
+        goal (1,176 against 1,500) (runs/r66, R67)
+R58     directed case first_access_core_reset on RTL; stats-cases-bad's
+        copy whose load gate stays shut in reset fails it; the four-state
+        reset check on the ECO netlist not yet run
 ======  ===============================================================

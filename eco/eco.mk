@@ -19,6 +19,8 @@ ECO_RUN_NAMES   := $(foreach run,$(BENCH_RUNS),$(if $(findstring /,$(run)),$(sub
 
 .PHONY: eco-tree eco-bench eco-bench-runs eco-asserts-bad eco-asserts-bad-runs
 
+BAD_CHECKS += eco-asserts-bad
+
 # ----------------------------------------------------------------------
 # Patched tree
 # ----------------------------------------------------------------------

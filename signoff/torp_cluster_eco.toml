@@ -172,16 +172,187 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ----------------------------------------------------------------------
 
 # The ECO starts from release 1.3's routed top, which make builds
-# unchanged. New cells take sites whose filler was removed under them,
-# and fill is put back, so filler and decap instances are the only
-# start cells that leave. Cells of the old cones left without a load are
-# removed. New flops are clock sinks of the start tree, beside the two
-# new load gates of the counters.
+# unchanged. Its DEF is read, since the checker's own reader takes no
+# database of the router's newer schema. New cells take sites whose
+# fill was removed under them, and fill is put back, so fill is not
+# counted. New flops and the counters' two new load gates are sinks of
+# the start tree. The 162 start cells listed after them are the old read
+# mux and state cones of the register block and the repair buffers on
+# them, which the netlist step leaves without a load and removes (its
+# report, build/eco/reports/eco_netlist.rpt, lists the same cells), and
+# the check fails if one of them is kept.
 [frozen]
-start  = "build/flow/torp_cluster/final.odb"
+start  = "build/flow/torp_cluster/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_counters.u_merge_gate*", "u_counters.u_writeback_gate*", "u_counters.merge_count*", "u_counters.writeback_count*", "u_spine.merge_sum*", "u_spine.writeback_sum*", "u_spine.g_bank*.u_bank.u_coalescer.merge_bit*", "u_spine.g_bank*.u_bank.u_coalescer.writeback_bit*"]
-reason = "filler and decap removed under new cells and put back; new load gates and new flops as sinks of the start tree"
+except = [
+    "u_counters.u_merge_gate*", "u_counters.u_writeback_gate*",
+    "u_counters.merge_count*", "u_counters.writeback_count*",
+    "u_spine.merge_sum*", "u_spine.writeback_sum*",
+    "u_spine.g_bank*.u_bank.u_coalescer.merge_bit*", "u_spine.g_bank*.u_bank.u_coalescer.writeback_bit*",
+    "hold25161",
+    "hold25162",
+    "rebuffer1457",
+    "rebuffer1458",
+    "rebuffer1459",
+    "rebuffer1460",
+    "rebuffer1461",
+    "rebuffer1462",
+    "rebuffer1463",
+    "rebuffer1464",
+    "rebuffer1465",
+    "rebuffer1466",
+    "rebuffer1467",
+    "rebuffer1468",
+    "rebuffer1469",
+    "rebuffer1470",
+    "rebuffer17207",
+    "rebuffer17209",
+    "rebuffer17210",
+    "rebuffer19678",
+    "rebuffer20110",
+    "rebuffer20111",
+    "rebuffer20112",
+    "rebuffer20113",
+    "rebuffer2949",
+    "rebuffer2954",
+    "u_core_regs._0648_",
+    "u_core_regs._0651_",
+    "u_core_regs._0652_",
+    "u_core_regs._0659_",
+    "u_core_regs._0662_",
+    "u_core_regs._0663_",
+    "u_core_regs._0665_",
+    "u_core_regs._0666_",
+    "u_core_regs._0667_",
+    "u_core_regs._0673_",
+    "u_core_regs._0674_",
+    "u_core_regs._0675_",
+    "u_core_regs._0683_",
+    "u_core_regs._0684_",
+    "u_core_regs._0685_",
+    "u_core_regs._0687_",
+    "u_core_regs._0688_",
+    "u_core_regs._0689_",
+    "u_core_regs._0690_",
+    "u_core_regs._0691_",
+    "u_core_regs._0694_",
+    "u_core_regs._0696_",
+    "u_core_regs._0699_",
+    "u_core_regs._0700_",
+    "u_core_regs._0702_",
+    "u_core_regs._0704_",
+    "u_core_regs._0707_",
+    "u_core_regs._0709_",
+    "u_core_regs._0712_",
+    "u_core_regs._0713_",
+    "u_core_regs._0714_",
+    "u_core_regs._0715_",
+    "u_core_regs._0719_",
+    "u_core_regs._0720_",
+    "u_core_regs._0721_",
+    "u_core_regs._0724_",
+    "u_core_regs._0725_",
+    "u_core_regs._0726_",
+    "u_core_regs._0727_",
+    "u_core_regs._0728_",
+    "u_core_regs._0729_",
+    "u_core_regs._0730_",
+    "u_core_regs._0732_",
+    "u_core_regs._0734_",
+    "u_core_regs._0735_",
+    "u_core_regs._0736_",
+    "u_core_regs._0739_",
+    "u_core_regs._0741_",
+    "u_core_regs._0742_",
+    "u_core_regs._0745_",
+    "u_core_regs._0748_",
+    "u_core_regs._0749_",
+    "u_core_regs._0750_",
+    "u_core_regs._0751_",
+    "u_core_regs._0754_",
+    "u_core_regs._0757_",
+    "u_core_regs._0758_",
+    "u_core_regs._0759_",
+    "u_core_regs._0760_",
+    "u_core_regs._0762_",
+    "u_core_regs._0765_",
+    "u_core_regs._0766_",
+    "u_core_regs._0768_",
+    "u_core_regs._0769_",
+    "u_core_regs._0770_",
+    "u_core_regs._0772_",
+    "u_core_regs._0773_",
+    "u_core_regs._0775_",
+    "u_core_regs._0776_",
+    "u_core_regs._0779_",
+    "u_core_regs._0780_",
+    "u_core_regs._0782_",
+    "u_core_regs._0783_",
+    "u_core_regs._0786_",
+    "u_core_regs._0787_",
+    "u_core_regs._0789_",
+    "u_core_regs._0790_",
+    "u_core_regs._0793_",
+    "u_core_regs._0795_",
+    "u_core_regs._0796_",
+    "u_core_regs._0798_",
+    "u_core_regs._0799_",
+    "u_core_regs._0801_",
+    "u_core_regs._0802_",
+    "u_core_regs._0804_",
+    "u_core_regs._0805_",
+    "u_core_regs._0807_",
+    "u_core_regs._0808_",
+    "u_core_regs._0809_",
+    "u_core_regs._0811_",
+    "u_core_regs._0812_",
+    "u_core_regs._0813_",
+    "u_core_regs._0814_",
+    "u_core_regs._0816_",
+    "u_core_regs._0817_",
+    "u_core_regs._0818_",
+    "u_core_regs._0820_",
+    "u_core_regs._0821_",
+    "u_core_regs._0822_",
+    "u_core_regs._0824_",
+    "u_core_regs._0825_",
+    "u_core_regs._0826_",
+    "u_core_regs._0828_",
+    "u_core_regs._0829_",
+    "u_core_regs._0830_",
+    "u_core_regs._0832_",
+    "u_core_regs._0833_",
+    "u_core_regs._0834_",
+    "u_core_regs._0836_",
+    "u_core_regs._0837_",
+    "u_core_regs._0838_",
+    "u_core_regs._0840_",
+    "u_core_regs._0841_",
+    "u_core_regs._0843_",
+    "u_core_regs._0844_",
+    "u_core_regs._0846_",
+    "u_core_regs._0847_",
+    "u_core_regs._0849_",
+    "u_core_regs._0850_",
+    "u_core_regs._0852_",
+    "u_core_regs._0853_",
+    "u_core_regs._0855_",
+    "u_core_regs._0856_",
+    "u_core_regs._0858_",
+    "u_core_regs._0859_",
+    "u_core_regs._0861_",
+    "u_core_regs._0862_",
+    "u_core_regs._0864_",
+    "u_core_regs._0865_",
+    "u_core_regs._0928_",
+    "u_core_regs._0929_",
+    "u_core_regs._0930_",
+    "u_core_regs._0931_",
+    "u_core_regs._0938_",
+    "u_core_regs._0939_",
+    "u_core_regs._1061_"
+]
+reason = "new flops and load gates join the start tree as sinks; cells of the old register block cones left without a load are removed"
 
 # ----------------------------------------------------------------------
 # ECO goals

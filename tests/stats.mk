@@ -72,6 +72,8 @@ STATS_ECO_BENCH  := $(STATS_ECO_DIR)/obj/Vstats_cases_tb
 STATS_ECO_FILES  := $(STATS_ECO_RTL) $(addprefix $(STATS_TREE)/,sim/fakeram_256x64.v sim/fakeram_256x128.v \
                     model/torp_model.sv) $(STATS_BENCH_SV)
 
+BAD_CHECKS += stats-cases-unpatched stats-cases-bad
+
 stats-cases: eco-tree
 	@$(MAKE) --no-print-directory stats-cases-runs
 
