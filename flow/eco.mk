@@ -36,6 +36,11 @@ ECO_MAX_DISPLACEMENT := 20
 # Chains stay within this share of each other
 ECO_CHAIN_SPREAD    := 0.10
 
+# A new load gate and its own net of 32 sinks add about 80 ps below the
+# leaf it joins, so it joins the net this many buffers above the leaf to
+# bring the counters level with the spine's registers
+ECO_GATE_CLIMB      := 2
+
 # New paths keep the margin target at sign-off, and before routing the
 # target plus the most that routing took from one path in release 1.3
 ECO_TARGET_PS       := 40
@@ -89,7 +94,7 @@ eco_final.FILES        := flow/eco_paths.tcl
 
 eco_netlist.VARS       :=
 eco_place.VARS         := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT
-eco_connect.VARS       := ECO_CHAIN_SPREAD SCAN_CHAINS SCAN_FIRST_CHAIN
+eco_connect.VARS       := ECO_CHAIN_SPREAD ECO_GATE_CLIMB SCAN_CHAINS SCAN_FIRST_CHAIN
 eco_repair.VARS        := ECO_PLACE_WINDOW ECO_MAX_DISPLACEMENT HOLD_MARGIN ECO_TARGET_PS ECO_ROUTING_LOSS_PS
 eco_route.VARS         := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 eco_route_repair.VARS  := ECO_PLACE_WINDOW HOLD_MARGIN ECO_TARGET_PS

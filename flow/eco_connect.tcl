@@ -111,6 +111,18 @@ foreach sink $clock_sinks {
     }
     set leaf [nearest [dict get $trees $root_name] [center $inst]]
     set net [lindex $leaf 0]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        for {set level 0} {$level < $::env(ECO_GATE_CLIMB)} {incr level} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![is_buffer $driver]} break
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+            }
+        }
+    }
     join_net [$inst findITerm $pin] $net
     dict set changed [$net getName] 1
     lappend clock_report [format "  %-50s %-6s %s %.1f um" $name $pin [$net getName] \
