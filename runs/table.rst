@@ -78,6 +78,8 @@ R63    2026-12-24  3a61ef1  tile     final         +23.2     0.0         +11.9  
 R63    2026-12-24  3a61ef1  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
 R63    2026-12-24  3a61ef1  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
 R66    2026-12-24  9fca0a8  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
+R67    2026-12-24  a3f150d  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
+R68    2026-12-24  dc1b545  cluster  ECO final     +25.5     0.0         +10.2     n/a       0      n/a        n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
 
 The records below give the causes and decisions.
@@ -158,4 +160,6 @@ R63 to R65    ``r63_release13.rst``: release 1.3's clean ``make signoff`` at
               the image port gates' enable margins
 R66           ``r66_eco_layout.rst``: the statistics ECO on release 1.3's
               routed top, its cells, faults found and new path timing
+R67, R68      ``r67_eco_signoff.rst``: the ECO layouts at sign-off and in
+              flat timing, the new cells' names, the counters' clock
 ============  ==================================================================
