@@ -11,8 +11,7 @@ was taken to sign-off (``signoff/torp_cluster_eco.toml``) and to
 check-flat-timing (``make check-flat-timing TOP_FINAL=build/eco``). Two
 layout attempts were made. Both use the same netlist change: 746 cells
 and 95.11 um2 added by the netlist step, 162 cells and 19.62 um2
-removed, 1,176 cells added in all with repair, no start cell moved or
-resized, and ``make eco-compare`` proves the ECO netlist equal to the
+removed, no start cell moved or resized, and ``make eco-compare`` proves the ECO netlist equal to the
 patched synthesis (0 changed pins, 24,222 restructured pins equal).
 
 1 First sign-off run: names of the new cells
@@ -89,6 +88,8 @@ the late capture gave it.
 =========================================  ===========  ===========  ============
 figure                                     R67          R68          target
 =========================================  ===========  ===========  ============
+cells added, gross, with repair            1,176        1,037        <= 1,500
+area added, gross, with repair             133.1 um2    122.0 um2    <= 150 um2
 flat skew, slow                            143.8 ps     77.2 ps      <= 83.6 ps
 flat setup, slow, func                     +23.5 ps     +23.5 ps     >= +20 ps
 flat hold, fast, both modes                +10.1 ps     +10.1 ps     >= +5 ps
