@@ -96,12 +96,35 @@ flat hold, fast, both modes                +10.1 ps     +10.1 ps     >= +5 ps
 ECO stage setup, sum stage to counters     +42.3 ps     +25.5 ps     >= +40 ps
 ECO stage setup, counter increments        +42.8 ps     +67.0 ps     >= +40 ps
 ECO stage setup, read mux                  +85.2 ps     +91.1 ps     >= +40 ps
-cluster setup / hold (sign-off)            +58.6 / +10.5 ps  not run  >= +40 / +5
+cluster setup / hold (sign-off)            +58.6 / +10.5  +41.4 / +10.5  >= +40 / +5
 =========================================  ===========  ===========  ============
 
 The ECO stage's own extraction read R67's setup 16.3 ps lower than
-sign-off did. A sign-off run of R68's layout was started at the end of
-the session (section 4).
+sign-off did, and R68's 15.9 ps lower. R68's sign-off run (``-j 8``)
+passed every check that had finished when the records were written, but
+one::
+
+  PASS  slack        48 of 48 items passed
+  PASS  frozen       7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  power        5 of 5 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  clocks       20 of 22 items passed
+        fail slew/func/TT: 81.888 ps (at most 60), u_counters.writeback_count[22]$_SDFF_PP0_/CLK; 64 of 11507 pins over
+
+Its worst setup slack is +41.4 ps (func, SS, ``merge_count[31]``) and
+hold +10.5 ps. The 64 pins over the slew limit are the two new counters'
+flops: each load gate (``ICGx5_ASAP7_75t_R`` after repair) drives its 32
+flops directly over the counter's spread, with no buffer below it, so
+R67's layout has the same fault. The next attempt must put a clock
+buffer, or a second gate, between each load gate and its flops, placed
+beside them, which also takes the gate's own delay off the sum stage to
+counter path's capture and so bears on both open targets.
 
 4 Not run
 ---------
