@@ -82,8 +82,8 @@ the west end, and drives its 32 flops directly (71.6 ps with a slew of
 Commit dc1b545 joins each new load gate to the net two buffers above its
 nearest leaf (``ECO_GATE_CLIMB``). The ECO stage and check-flat-timing
 were run on that layout in a build folder of its own. Flat timing meets
-every target, and the sum stage to counter path loses the margin that
-the late capture gave it.
+every target. The sum stage to counter path loses most of the margin
+that the late capture gave it, but keeps +41.4 ps at sign-off.
 
 =========================================  ===========  ===========  ============
 figure                                     R67          R68          target
