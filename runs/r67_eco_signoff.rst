@@ -81,7 +81,7 @@ the west end, and drives its 32 flops directly (71.6 ps with a slew of
 
 Commit dc1b545 joins each new load gate to the net two buffers above its
 nearest leaf (``ECO_GATE_CLIMB``). The ECO stage and check-flat-timing
-were run on that layout in a build folder of its own. Flat timing meets
+were run on that layout in a build folder of its own at four threads; the layout signed off was built again in R63's build at six threads, with the same stage figures (1,037 cells, 122.02 um2, setup +25.5 ps, hold +10.2 ps). Flat timing meets
 every target. The sum stage to counter path loses most of the margin
 that the late capture gave it, but keeps +41.4 ps at sign-off.
 
