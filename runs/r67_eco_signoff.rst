@@ -114,6 +114,8 @@ one::
   PASS  lvs          7 of 7 items passed
   PASS  power        5 of 5 items passed
   PASS  ir           2 of 2 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  mutants      2 of 2 items passed
   FAIL  clocks       20 of 22 items passed
         fail slew/func/TT: 81.888 ps (at most 60), u_counters.writeback_count[22]$_SDFF_PP0_/CLK; 64 of 11507 pins over
 
