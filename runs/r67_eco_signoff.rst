@@ -101,8 +101,9 @@ cluster setup / hold (sign-off)            +58.6 / +10.5  +41.4 / +10.5  >= +40 
 
 The ECO stage's own extraction read R67's setup 16.3 ps lower than
 sign-off did, and R68's 15.9 ps lower. R68's sign-off run (``-j 8``)
-passed every check that had finished when the records were written, but
-one::
+ended with SIGNOFF FAIL: 29 checks passed (drc, levels and the goals
+among them), clocks failed, and record failed only because the run was
+not made with ``--record``, so runs/signoff.csv has no row for the ECO::
 
   PASS  slack        48 of 48 items passed
   PASS  frozen       7 of 7 items passed
@@ -116,8 +117,12 @@ one::
   PASS  ir           2 of 2 items passed
   PASS  routing      6 of 6 items passed
   PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        6 of 6 items passed
   FAIL  clocks       20 of 22 items passed
         fail slew/func/TT: 81.888 ps (at most 60), u_counters.writeback_count[22]$_SDFF_PP0_/CLK; 64 of 11507 pins over
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL torp_cluster_eco (not signed off): 29 passed; failed: clocks, record
 
 Its worst setup slack is +41.4 ps (func, SS, ``merge_count[31]``) and
 hold +10.5 ps. The 64 pins over the slew limit are the two new counters'
@@ -131,7 +136,7 @@ counter path's capture and so bears on both open targets.
 4 Not run
 ---------
 
-* A complete sign-off run of either ECO layout, and its verdict.
+* A sign-off run of an ECO layout with ``--record``, and one that passes.
 * The project's own checks on an ECO layout other than flat timing and
   gate enables: the top's power at idle and peak, scan shift through
   every chain, four-state reset, idle ratio and resume, drop, views,
