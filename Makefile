@@ -12,7 +12,6 @@ all: ci
 
 -include tools/tools.mk
 -include flow/flow.mk
--include flow/eco.mk
 -include protocol/protocol.mk
 -include tests/tests.mk
 -include scripts/checks.mk
@@ -22,7 +21,6 @@ all: ci
 -include formal/formal.mk
 -include flow/views.mk
 -include experiments/experiments.mk
--include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -32,13 +30,9 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-bench idle-cases stats-cases ci-flow
 
-# Release 1.4's configuration reads the patched tree, which eco-tree
-# builds under build/
 ci-bench:
 	signoff run signoff/torp_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_tile
 	signoff run signoff/torp_cluster.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_cluster
-	$(MAKE) --no-print-directory eco-tree
-	signoff run signoff/torp_cluster_eco.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_cluster_eco
 
 # ----------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout

@@ -58,33 +58,23 @@ done
 endef
 
 # ----------------------------------------------------------------------
-# Patched RTL
+# RTL
 # ----------------------------------------------------------------------
 
-# The tree is the one that eco-tree builds, and the file list is the
-# patched design's description, so these runs see the RTL that the
-# ECO's sign-off reads
-STATS_TREE       := $(BUILD)/eco/tree
-STATS_ECO_RTL    := $(patsubst build/eco/tree/%,$(STATS_TREE)/%,$(shell python3 -c \
-                      'import json; print(" ".join(json.load(open("designs/torp_cluster_eco.json"))["files"]))' 2>/dev/null))
-STATS_ECO_DIR    := $(STATS_BUILD)/eco
-STATS_ECO_BENCH  := $(STATS_ECO_DIR)/obj/Vstats_cases_tb
-STATS_ECO_FILES  := $(STATS_ECO_RTL) $(addprefix $(STATS_TREE)/,sim/fakeram_256x64.v sim/fakeram_256x128.v \
-                    model/torp_model.sv) $(STATS_BENCH_SV)
+STATS_RTL_DIR    := $(STATS_BUILD)/rtl
+STATS_RTL_BENCH  := $(STATS_RTL_DIR)/obj/Vstats_cases_tb
+STATS_FILES       = $(BENCH_RTL) sim/fakeram_256x64.v sim/fakeram_256x128.v model/torp_model.sv $(STATS_BENCH_SV)
 
 BAD_CHECKS += stats-cases-unpatched stats-cases-bad
 
-stats-cases: eco-tree
-	@$(MAKE) --no-print-directory stats-cases-runs
+$(STATS_RTL_BENCH): $(STATS_FILES) $(BENCH_CELLS)
+	@[ -n "$(BENCH_RTL)" ] || { echo "stats-cases: no file list in designs/torp_cluster.json"; exit 1; }
+	@echo "== statistics cases build, RTL"
+	@$(call stats_build,$(@D),$(STATS_FILES))
 
-$(STATS_ECO_BENCH): $(STATS_ECO_FILES) $(BENCH_CELLS)
-	@[ -n "$(STATS_ECO_RTL)" ] || { echo "stats-cases: no file list in designs/torp_cluster_eco.json"; exit 1; }
-	@echo "== statistics cases build, patched RTL"
-	@$(call stats_build,$(@D),$(STATS_ECO_FILES))
-
-stats-cases-runs: $(STATS_ECO_BENCH)
-	@echo "== statistics cases, patched RTL"
-	@$(call stats_runs,$<,$(STATS_ECO_DIR),); \
+stats-cases stats-cases-runs: $(STATS_RTL_BENCH)
+	@echo "== statistics cases, RTL"
+	@$(call stats_runs,$<,$(STATS_RTL_DIR),); \
 	if [ -n "$$failed" ]; then echo "stats-cases: failing:$$failed"; exit 1; fi; \
 	echo "stats-cases: every case passed on every seed"
 
@@ -92,21 +82,21 @@ stats-cases-runs: $(STATS_ECO_BENCH)
 # Release 1.3's RTL
 # ----------------------------------------------------------------------
 
-# The same bench on the unpatched RTL, with the model patched alone.
-# Every case that reads a counter of release 1.4 must fail there, which
-# shows that its checks can fail.
+# The same bench on release 1.3's RTL, taken from the repository's
+# history at the release commit, with today's model. Every case that
+# reads a statistics register must fail there, which shows that its
+# checks can fail.
+STATS_OLD_COMMIT := 3a61ef1
 STATS_OLD_DIR    := $(STATS_BUILD)/unpatched
-STATS_OLD_MODEL  := $(STATS_OLD_DIR)/model/torp_model.sv
 STATS_OLD_BENCH  := $(STATS_OLD_DIR)/obj/Vstats_cases_tb
-STATS_OLD_FILES   = $(BENCH_RTL) sim/fakeram_256x64.v sim/fakeram_256x128.v $(STATS_OLD_MODEL) $(STATS_BENCH_SV)
 
-$(STATS_OLD_MODEL): model/torp_model.sv eco/model.patch
-	@rm -rf $(STATS_OLD_DIR)/model && mkdir -p $(STATS_OLD_DIR) && cp -r model $(STATS_OLD_DIR)/
-	@patch -s -p1 -d $(STATS_OLD_DIR) < eco/model.patch || { echo "eco/model.patch does not apply"; exit 1; }
-
-$(STATS_OLD_BENCH): $(STATS_OLD_FILES) $(BENCH_CELLS)
+$(STATS_OLD_BENCH): $(STATS_FILES) $(BENCH_CELLS)
+	@rm -rf $(STATS_OLD_DIR)/tree && mkdir -p $(STATS_OLD_DIR)/tree
+	@git archive $(STATS_OLD_COMMIT) rtl | tar -x -C $(STATS_OLD_DIR)/tree \
+	  || { echo "stats-cases-unpatched: release 1.3's RTL ($(STATS_OLD_COMMIT)) is not in this repository's history"; exit 1; }
 	@echo "== statistics cases build, release 1.3's RTL"
-	@$(call stats_build,$(@D),$(STATS_OLD_FILES))
+	@$(call stats_build,$(@D),$(addprefix $(STATS_OLD_DIR)/tree/,$(BENCH_RTL)) sim/fakeram_256x64.v sim/fakeram_256x128.v \
+	  model/torp_model.sv $(STATS_BENCH_SV))
 
 stats-cases-unpatched: $(STATS_OLD_BENCH)
 	@echo "== statistics cases, release 1.3's RTL"
@@ -115,30 +105,27 @@ stats-cases-unpatched: $(STATS_OLD_BENCH)
 	echo "stats-cases-unpatched: every counter case failed on release 1.3's RTL, as it must"
 
 # ----------------------------------------------------------------------
-# Bad copies of the patched RTL
+# Bad copies of the RTL
 # ----------------------------------------------------------------------
 
-# Each patch under tests/cases/stats breaks the patched tree in one way
+# Each patch under tests/cases/stats breaks the RTL in one way
 # and names, on a line "# expect: CASE", the case that must fail on the
 # copy. The RTL's own assertions are off in these runs, so that a copy
 # counts as rejected only by a check of the bench.
 STATS_BAD_DIR     := $(STATS_BUILD)/bad
 STATS_BAD_PATCHES := $(sort $(wildcard tests/cases/stats/*.patch))
 
-stats-cases-bad: eco-tree
-	@$(MAKE) --no-print-directory stats-cases-bad-runs
-
-stats-cases-bad-runs:
+stats-cases-bad stats-cases-bad-runs:
 	@[ -n "$(STATS_BAD_PATCHES)" ] || { echo "stats-cases-bad: no patches under tests/cases/stats"; exit 1; }
 	@failed=""; \
 	for patch in $(STATS_BAD_PATCHES); do \
 	  name=$$(basename $$patch .patch); dir=$(STATS_BAD_DIR)/$$name; \
 	  expect=$$(sed -n 's/^# expect: //p' $$patch); \
-	  rm -rf $$dir && mkdir -p $$dir && cp -r $(STATS_TREE) $$dir/tree; \
+	  rm -rf $$dir && mkdir -p $$dir/tree && cp -r rtl sim model $$dir/tree/; \
 	  if [ -z "$$expect" ] || ! patch -s -p1 -d $$dir/tree < $$patch > $$dir/patch.log 2>&1 \
-	     || diff -rq $(STATS_TREE)/rtl $$dir/tree/rtl > /dev/null; then \
+	     || diff -rq rtl $$dir/tree/rtl > /dev/null; then \
 	    echo "$$name: the patch does not apply or names no case"; failed="$$failed $$name"; continue; fi; \
-	  ( $(call stats_build,$$dir/obj,$(patsubst $(STATS_TREE)/%,$$dir/tree/%,$(STATS_ECO_FILES))) ) \
+	  ( $(call stats_build,$$dir/obj,$(addprefix $$dir/tree/,$(filter-out $(STATS_BENCH_SV),$(STATS_FILES))) $(STATS_BENCH_SV)) ) \
 	    || { failed="$$failed $$name"; continue; }; \
 	  log=$$dir/$$expect.log; \
 	  $$dir/obj/Vstats_cases_tb +case=$$expect +seed=1 +verilator+noassert > $$log 2>&1; \
@@ -150,26 +137,26 @@ stats-cases-bad-runs:
 	echo "stats-cases-bad: every bad copy was rejected, as it must be"
 
 # ----------------------------------------------------------------------
-# Final netlists of the ECO
+# Final netlists
 # ----------------------------------------------------------------------
 
-# The tile is release 1.3's. The counter's name in the netlist is not
+# The counter's name in the netlist is not
 # known, so the run defines STATS_NO_PROBE, which leaves out clear_edge
 # and the clear abandoned by a configuration reset. The cases run in two
 # simulations side by side, each on two threads.
 STATS_NET_TILE_V    ?= $(SIMCHECK_TILE_V)
-STATS_NET_CLUSTER_V ?= $(BUILD)/flow/torp_cluster_eco/final.v
+STATS_NET_CLUSTER_V ?= $(SIMCHECK_CLUSTER_V)
 STATS_NET_DIR       := $(STATS_BUILD)/netlist
 STATS_NET_GROUPS    := all_banks_last_retire,merge_one_tile,merge_distinct_words,clear_drained,first_access_core_reset,bist_not_counted,unmapped_addresses \
                        sustained_identity,clear_traffic,reset_core_traffic,reset_cfg_traffic,reset_test_traffic
 stats_net_scopes     = stats_cases_tb.dut $(foreach t,$(SIMCHECK_TILES),stats_cases_tb.dut.u_tile$(t))
 stats_net_files      = $(SIMCHECK_CELLS) $(SIMCHECK_SRAMS) $(STATS_NET_DIR)/torp_tile.v $(STATS_NET_DIR)/torp_cluster.v \
-                       $(STATS_TREE)/rtl/torp_pkg.sv $(STATS_TREE)/model/torp_model.sv $(STATS_NET_DIR)/no_probe.svh \
+                       rtl/torp_pkg.sv model/torp_model.sv $(STATS_NET_DIR)/no_probe.svh \
                        $(STATS_BENCH_SV)
 
 stats-cases-netlist: SIMCHECK_TILE_V := $(STATS_NET_TILE_V)
 stats-cases-netlist: SIMCHECK_CLUSTER_V := $(STATS_NET_CLUSTER_V)
-stats-cases-netlist: eco-tree $(SIMCHECK_CELLS)
+stats-cases-netlist: $(SIMCHECK_CELLS)
 	@$(call take_netlists,$(STATS_NET_DIR),torp_tile torp_cluster)
 	@echo '`define STATS_NO_PROBE' > $(STATS_NET_DIR)/no_probe.svh
 	@echo "== statistics cases, final netlists"
