@@ -204,12 +204,13 @@ The top ports are listed below by interface.
      - async
      - 1687 network reset, active low
 
-The three clocks are unrelated. A valid/ready port transfers one word at
+The three clocks are unrelated. ``clk_cfg`` and ``tck`` may run at their
+rated periods or slower, at any phase to ``clk_core``. A valid/ready port transfers one word at
 a rising ``clk_core`` edge at which valid and ready are both 1. A sender
 that has raised valid holds it, and its data, until that transfer. Every
 port is registered inside the cluster, so no output of the cluster
 depends on an input in the same cycle. The cluster's ready outputs do
-not wait for valid.
+not wait for valid, except ``img_in_ready`` at idle (section 13).
 
 3 Event input
 =============
@@ -334,7 +335,8 @@ and 2k+1 (bits 255:128), and slot j of a word occupies bits 32j+31:32j
 of its half. The sum of voxel (ix, iy, iz) is therefore found in beat
 ix/8 + 4 iy + 128 iz at bits 32 (ix mod 8) + 31 : 32 (ix mod 8). Every
 word is written back as zero as it is read, so the slab is clear after a
-full unload.
+full unload. After a cycle with ``img_out_ready`` at 0, up to two cycles
+can pass without a beat on offer before one beat a cycle resumes.
 
 ``img_out_valid`` can be 1 only in unload mode. It is 0 while the core is
 in reset or clearing.
@@ -342,8 +344,9 @@ in reset or clearing.
 5.3 Beat counter
 ----------------
 
-The beat counter restarts at 0 whenever ``MODE`` is written, also with
-the value already set, and wraps after the last beat of the slab. A 513th load beat writes the first four words
+The beat counter restarts at 0 whenever a ``MODE`` write of 0 to 4 is
+applied, also with the value already set, and wraps after the last beat
+of the slab. A 513th load beat writes the first four words
 again, and a 1025th unload beat reads the first two words, which by then
 hold zero.
 
@@ -365,7 +368,8 @@ The register port is a four-phase handshake on ``clk_cfg``:
 
 Accesses are strictly serial. Addresses are byte addresses of 32-bit
 registers. An unmapped address reads 0, ignores a write and is
-acknowledged.
+acknowledged. Outside the table windows, an address that is not a
+multiple of 4 is unmapped.
 
 6.2 Register map
 ----------------
@@ -396,7 +400,9 @@ The registers are listed below. Reset values apply after a core reset.
      - RO
      - n/a
      - 0 drained, 1 accumulator clear running, 2 BIST running,
-       3 drain pending
+       3 drain pending. In load and unload modes, where the image port
+       stays open, bit 0 reads 0 unless a drain is pending. Bit 3 falls
+       up to four cycles after the drain completes.
    * - 0x000C
      - ``TILE_ENABLE``
      - RW
@@ -447,8 +453,8 @@ The registers are listed below. Reset values apply after a core reset.
      - ``BIST_STATUS``
      - RO
      - 0
-     - 0 done, 1 pass, 16+i fail of image SRAM i, 24+i fail of
-       accumulator SRAM i
+     - 0 done, 1 pass (done with no fail flag), 16+i fail of image
+       SRAM i, 24+i fail of accumulator SRAM i
    * - 0x0100
      - ``MERGE_COUNT``
      - RO
@@ -538,7 +544,9 @@ Coalescing entries are retired as soon as no tile is busy. The write is
 then applied, any configuration copy it changes is written to all eight
 tiles, and only then is ``cfg_ack`` raised. The register port stays
 occupied for the whole drain. A write of a value that is already set
-drains in the same way.
+drains in the same way. A write that is ignored (``MODE`` 5 to 7, a
+table address outside 0x00 to 0x3F) is acknowledged at once, without a
+drain.
 
 7 Host programming sequence
 ===========================
@@ -631,8 +639,10 @@ these steps:
    the fail flags of segment bits 17 down to 2.
 4. Shift 0 into segment bit 0 and update before the next run.
 
-Note that every SRAM holds zero after a run, so the image is loaded
-again before forward projection.
+The shift cell of an update bit captures that update bit. A start bit
+that rises during a run requests one more run, which follows it. Note
+that every SRAM holds zero after a run, so the image is loaded again
+before forward projection.
 
 8.2 Scan
 --------
@@ -740,14 +750,16 @@ behind it is in reset.
      - An access to a core-domain register is not acknowledged until the
        core is out of reset, and then completes.
      - ``cfg_ack`` 0, the access is abandoned. A write that has already
-       crossed to the core completes there without acknowledge.
+       crossed to the core completes there without acknowledge, and the
+       next access is carried out after it.
      - no effect
    * - 1687 network
      - A BIST run in progress is abandoned and ``BIST_STATUS`` clears.
        Captured busy and done read 0.
      - no effect
      - Every SIB closes and every segment bit returns to 0. A BIST run in
-       progress continues to its end.
+       progress, or requested and waiting for its drain, continues to
+       its end.
 
 A core reset also returns ``MODE`` to idle, ``TILE_ENABLE`` to 0xFF,
 ``R_CODE``, ``TOF_BIN_WIDTH`` and ``TOF_SCALE`` to their reset values,
@@ -757,7 +769,8 @@ the tiles' synchronous resets take effect.
 
 A reset is asserted through a synchronizer and a registered reset tree,
 so a port can still complete a transfer in the few cycles after its
-reset input falls. Such a transfer is discarded with the rest. A host
+reset input falls. Such a transfer is discarded with the rest, except
+that a load beat taken then may or may not be written. A host
 that keeps ``cfg_req`` at 1 through a configuration reset starts a new
 access when the reset ends.
 
@@ -811,7 +824,9 @@ listed below with their outcome.
    * - BIST start through the 1687 network during traffic
      - The cluster drains first, with ``STATUS`` bit 3 readable at 1,
        then runs BIST with ``STATUS`` bit 2 at 1. The mode is unchanged.
-       The SRAMs hold zero afterwards.
+       The SRAMs hold zero afterwards. A beat on offer in unload mode
+       stays on offer through the run, and the beats after it read zero.
+       The beat counter is kept.
    * - ``OVERFLOW`` write-1-to-clear in the cycle of a new saturation of
        that bank
      - The bit stays set.

@@ -45,6 +45,9 @@ clock         functional  scan shift  domain
 ``tck``       20 ns       20 ns       IEEE 1687 network
 ============  ==========  ==========  ======================================
 
+``clk_cfg`` and ``tck`` may run at their rated periods or slower, at any
+phase to ``clk_core``.
+
 The sign-off modes are ``func`` and ``shift``. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1.
 
@@ -92,7 +95,8 @@ domain continues without interruption.
 
 All segment-insertion bits close and every 1687 data register bit
 returns to 0 (tile disable off, clock force off, BIST start low). A BIST
-run in progress continues to its end.
+run in progress, or requested and waiting for its drain, continues to
+its end.
 
 2.4 Clock gating of the top
 ---------------------------
@@ -649,10 +653,11 @@ word indexes 4k to 4k+3, where the word index is x/4 + 8y + 256z, word
 4k+n in bits 64n+63:64n. The four words fall in four distinct banks. In
 unload mode, beat k (k = 0 to 1023) carries the sums of words 2k and
 2k+1 (bits 127:0 and 255:128), which are written back as zero, so the
-slab is cleared as it leaves. The beat counter restarts when the mode is
-written and wraps at the end of the slab.
+slab is cleared as it leaves. The beat counter restarts when a ``MODE``
+write of 0 to 4 is applied and wraps at the end of the slab.
 
-Both directions run at one beat a cycle. ``img_in_ready`` is high in
+Both directions run at one beat a cycle while the host holds valid or
+ready at 1. ``img_in_ready`` is high in
 load mode except while a drain is requested, the accumulators are being
 cleared or BIST runs. ``img_out_valid`` is high only in unload mode. The
 words of an unload beat are cleared once the beat stands in the output
@@ -678,7 +683,9 @@ tile is busy or any contribution is in flight, so a tile with queued
 contributions can finish. Entries are retired at once whenever no tile
 is busy. The register access is acknowledged after the change has been
 applied. Configuration values are then written to all eight tiles
-through the table port. ``STATUS`` bit 0 shows the drained state.
+through the table port. ``STATUS`` bit 0 shows the drained state. In
+load and unload modes, where the image port stays open, bit 0 reads 0
+unless a drain is pending.
 ``evt_ready`` is low while no tile is enabled.
 
 7.8 Register block
@@ -802,7 +809,8 @@ The following rules complete the register block and the drain rule.
   ``TOF_SCALE``.
 * A write to a read-only register is ignored and acknowledged. The table
   windows read 0. Unused register bits read 0.
-* A ``MODE`` write of 5, 6 or 7 is ignored and acknowledged at once. An
+* A ``MODE`` write of 5, 6 or 7 is ignored, leaves the beat counter as
+  it was, and is acknowledged at once. An
   ``R_CODE`` of 0 is legal and gives empty tubes.
 * A write of 1 to an ``OVERFLOW`` bit in the cycle in which that bank
   saturates again leaves the bit set.
@@ -827,7 +835,7 @@ The following rules complete the register block and the drain rule.
   that needs a drain does, since the drained state includes the clear.
 * A reset takes effect within six cycles of its clock after the reset
   port falls (two-flop synchronizer and reset tree). Transfers in those
-  cycles complete normally.
+  cycles complete their handshake normally.
 * The 1687 network samples its inputs on the rising edge of ``tck``. A
   SIB's shift bit captures its own update bit. Capture, shift and update
   take effect at the rising edge when ``ijtag_sel`` and the enable are 1.
@@ -913,7 +921,8 @@ One March C- controller in the core domain runs all sixteen macros in
 parallel: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read
 0 and write 1 down, read 1 and write 0 down, read 0. "1" is all ones of
 the word. A rising start bit requests a run, which is carried out under
-the drain rule. A fail flag is set for each macro that reads a wrong
+the drain rule. A start bit that rises during a run requests one more
+run, which follows it. A fail flag is set for each macro that reads a wrong
 word. The SRAMs hold zero after a run. The mode is unchanged.
 
 A run takes 2,562 cycles. The banks register each step, so the last
@@ -1482,7 +1491,9 @@ stops, and an RTL assertion holds it on every run.
 ---------------
 
 Every contribution either allocates an entry, which is written back
-exactly once, or counts in ``MERGE_COUNT``. The following hold.
+exactly once, or counts in ``MERGE_COUNT``. A word contribution is one
+word that holds at least one voxel inside both windows of its plane
+(section 4), a weight of 0 included. The following hold.
 
 * From a core reset, or from a clear made while the cluster is
   drained, to the next drain, ``MERGE_COUNT`` plus ``WRITEBACK_COUNT``
