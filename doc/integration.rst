@@ -380,9 +380,10 @@ How each one reaches its logic is listed below.
 =================  ==========  ======================================  ======================================
 reset              clock       path inside the cluster                 takes effect
 =================  ==========  ======================================  ======================================
-``rst_core_n``     clk_core    two-flop synchronizer, root register,   top control flops at the 5th rising
-                               11 leaf registers, and one more         edge after the pin falls, tiles at
-                               register at each tile's root gate       the 6th, release the same
+``rst_core_n``     clk_core    two-flop synchronizer, root register    top control flops at the 5th rising
+                               held two cycles longer at release, 11   edge after the pin falls, tiles at
+                               leaf registers, and one more register   the 6th, release at the 7th and 8th
+                               at each tile's root gate                rising edge after the pin rises
 ``rst_cfg_n``      clk_cfg     two-flop synchronizer, root register,   at the 5th rising ``clk_cfg`` edge
                                one leaf register                       after the pin falls, release the same
 ``ijtag_reset_n``  tck         clear pins of the 1687 network, and a   assertion at once, release at the
@@ -393,7 +394,10 @@ reset              clock       path inside the cluster                 takes eff
 The core and configuration logic has synchronous resets, so
 ``clk_core`` and ``clk_cfg`` must run while their resets are asserted,
 and each reset must stay low over at least two rising edges of its
-clock for the synchronizer to sample it. While ``test_mode`` is 1 both
+clock for the synchronizer to sample it. The core reset's root is held
+two cycles longer than the synchronizer's output, so that even a reset
+of that minimum keeps the top's core flops in reset until the tiles'
+flops have taken it. While ``test_mode`` is 1 both
 synchronized resets are held released, so that scan controls the flops
 from the ports.
 
