@@ -737,8 +737,10 @@ behind it is in reset.
      - no effect
      - no effect
    * - register port
-     - An access to a core-domain register is not acknowledged until the
-       core is out of reset, and then completes.
+     - An access that the core had acknowledged before the reset
+       completes with the word read then. Any other access to a
+       core-domain register is not acknowledged until the core is out
+       of reset, and then completes.
      - ``cfg_ack`` 0, the access is abandoned. A write that has already
        crossed to the core completes there without acknowledge.
      - no effect

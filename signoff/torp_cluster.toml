@@ -140,17 +140,17 @@ reason = "each side of the register handshake sees the other side's reset state 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_regs.xfer_req", "u_core_regs.xfer_ack", "u_dispatcher.busy", "u_ijtag.bist_start", "u_ijtag.clock_force", "u_ijtag.tile_disable", "u_spine.u_bist.bist_done"]
-reason = "handshake request and acknowledge, tile busy and BIST done, and the 1687 control bits, each a level held until the far side has seen it"
+reason = "single-bit levels: the handshake request, held until the acknowledge is seen or the register port side is reset, the acknowledge, held until the request falls even through a core reset, tile busy and BIST done, which the far side only samples, and the 1687 control bits, held static while used"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_regs.xfer_we", "u_cfg_regs.xfer_addr", "u_cfg_regs.xfer_wdata"]
-reason = "held from the request until the acknowledge, and taken only behind the synchronized request"
+reason = "loaded only while no request is raised and held, through a configuration reset too, until the next access, and copied once behind the synchronized request while the register port side is seen out of reset"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core_regs.xfer_rdata"]
-reason = "held from the acknowledge until the request falls, and taken only behind the synchronized acknowledge"
+reason = "loaded before the acknowledge rises and held, through a core reset too, until the request falls, and taken only behind the synchronized acknowledge while the core is seen out of reset"
 
 [[crossing]]
 scheme = "qualified"
