@@ -502,8 +502,11 @@ update bits cross to ``clk_core`` through synchronizers.
 A run starts on a rising start bit. It waits until the cluster is
 drained, then runs March C- on all sixteen SRAMs in parallel for 2,562
 ``clk_core`` cycles (2.40 us at 0.937 ns) and sets done. The SRAMs pass
-when all sixteen fail flags are 0. The flags clear at the next start and
-hold until then or until a core reset. The same results can be read in
+when all sixteen fail flags are 0. Done falls when the start bit rises
+and stays 0 until the new run has ended, and the flags clear when the
+run starts, so a poll after a start never shows an earlier run. Done
+and the flags then hold until the next start, and a core reset clears
+done. The same results can be read in
 ``BIST_STATUS`` (bit 0 done, bit 1 pass, bit 16 + i image SRAM i, bit
 24 + i accumulator SRAM i). Every SRAM holds zero after a run, so the
 image is loaded again before forward projection. The bit-by-bit shift

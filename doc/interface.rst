@@ -618,8 +618,10 @@ closes it again. The segments are listed below.
      - busy (capture)
 
 Done and busy are synchronized into ``tck``, and the fail flags are
-captured only when the synchronized done is 1. A BIST run then takes
-these steps:
+captured only when the synchronized done is 1. From the update that
+raises the start bit until the new run has ended, done is captured as
+0, also while the run waits for its drain, and the fail flags as 0. A
+BIST run then takes these steps:
 
 1. Open the BIST SIB: shift the nine bits 0, 0, 0, 0, 0, 0, 0, 0, 1 (tile
    7 first) and update. The path is now 27 bits long.

@@ -918,9 +918,12 @@ word. The SRAMs hold zero after a run. The mode is unchanged.
 
 A run takes 2,562 cycles. The banks register each step, so the last
 two cycles wait for the compare of the final read, and the fail flags
-are complete when the done bit rises. The fail flags clear when a run
-starts, and the done bit and flags hold until the next start or a core
-reset. The
+are complete when the done bit rises. Done falls as soon as the core
+sees a rising start bit, so it reads 0 while the new run waits for its
+drain and while it runs. The fail flags clear when the run starts, and
+they read 0 in ``BIST_STATUS`` and in the 1687 capture while done reads
+0. Done and the flags hold until the next start, and a core reset
+clears done. The
 accumulator clear after a core reset (section 2.1) is the controller's
 first element, on the eight accumulator SRAMs alone.
 

@@ -155,7 +155,7 @@ reason = "loaded before the acknowledge rises and held, through a core reset too
 [[crossing]]
 scheme = "qualified"
 from   = ["u_spine.g_bank[*].u_bank.u_acc_sram.bist_fail", "u_spine.g_bank[*].u_bank.u_image_sram.bist_fail"]
-reason = "the fail flags hold from BIST done until the next start, and the BIST segment captures them only behind the synchronized done"
+reason = "the fail flags have no reset and change only during a run, which the drain starts after the start update, and the BIST segment captures them only while the synchronized done is 1 and has been 0 since the last start update"
 
 # ----------------------------------------------------------------------
 # Scan
