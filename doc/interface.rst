@@ -626,8 +626,10 @@ closes it again. The segments are listed below.
      - busy (capture)
 
 Done and busy are synchronized into ``tck``, and the fail flags are
-captured only when the synchronized done is 1. A BIST run then takes
-these steps:
+captured only when the synchronized done is 1. From the update that
+raises the start bit until the new run has ended, done is captured as
+0, also while the run waits for its drain, and the fail flags as 0. A
+BIST run then takes these steps:
 
 1. Open the BIST SIB: shift the nine bits 0, 0, 0, 0, 0, 0, 0, 0, 1 (tile
    7 first) and update. The path is now 27 bits long.
@@ -747,8 +749,10 @@ behind it is in reset.
      - no effect
      - no effect
    * - register port
-     - An access to a core-domain register is not acknowledged until the
-       core is out of reset, and then completes.
+     - An access that the core had acknowledged before the reset
+       completes with the word read then. Any other access to a
+       core-domain register is not acknowledged until the core is out
+       of reset, and then completes.
      - ``cfg_ack`` 0, the access is abandoned. A write that has already
        crossed to the core completes there without acknowledge, and the
        next access is carried out after it.
