@@ -18,6 +18,7 @@ all: ci
 -include tests/checks.mk
 -include tests/directed.mk
 -include tests/stats.mk
+-include tests/erratum.mk
 -include formal/formal.mk
 -include flow/views.mk
 -include experiments/experiments.mk
@@ -28,7 +29,7 @@ all: ci
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-bench idle-cases stats-cases ci-flow
+ci: ci-bench idle-cases stats-cases erratum-cases ci-flow
 
 ci-bench:
 	signoff run signoff/torp_tile.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/ci/torp_tile
