@@ -1015,6 +1015,7 @@ module erratum_cases_tb;
     logic [31:0] status;
     logic [31:0] bist_status;
     int          released;
+    int          started;
     int          integral;
     write_register(ADDR_MODE, MODE_FORWARD);
     bist_first_run();
@@ -1033,9 +1034,10 @@ module erratum_cases_tb;
     // Steps 4, 2 and 3
     ijtag_scan(1, 0, 1);
     ijtag_scan(1, 1, 1);
+    started = update_cycle;
     ijtag_scan(1, 1, 0);
     check(!bist_done_seen, $sformatf("first capture after the start reads done 1 with fail flags %04h", bist_fail_seen));
-    while (core_cycle < update_cycle + 400) next_cycle();
+    while (core_cycle < started + 400) next_cycle();
     read_register(ADDR_STATUS, status);
     read_register(ADDR_BIST_STATUS, bist_status);
     check(status === 32'h8, $sformatf("STATUS reads %08h 400 cycles after the start, drain pending expected", status));
@@ -1067,7 +1069,7 @@ module erratum_cases_tb;
     send_events(batch);
     wait_results();
     $display("ERRATUM %s: result held %0d cycles after the start, integral %08h before the run and 0 after",
-             case_name, released - update_cycle, integral);
+             case_name, released - started, integral);
   endtask
 
   // ====================================================================
