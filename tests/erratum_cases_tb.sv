@@ -243,10 +243,12 @@ module erratum_cases_tb;
     expected[d.id] = int'(model.integral_of(tube));
   endfunction
 
-  // A four-state RTL run from X leaves the integrals of the first events
-  // unknown, because the tiles' data registers have no reset, so the
-  // power-up case matches results by event ID alone
+  // A four-state run from X, of the RTL or of a netlist, returns unknown
+  // integrals for the first tubes of some tiles, which runs from random
+  // two-state values do not show. The power-up case and netlist runs
+  // (+ids_only) therefore match results by event ID alone.
   bit integrals_checked;
+  bit ids_only;
 
   function automatic void result_taken(logic [63:0] data, int edge_number);
     int unsigned id = data[63:32];
@@ -436,12 +438,15 @@ module erratum_cases_tb;
       @(negedge clk_cfg);
       waited++;
       if (rst_cfg_n !== 1'b1 && !cfg_hold_through_reset) cfg_abandoned = 1;
-    end while (cfg_ack !== 1'b1 && !cfg_abandoned && waited < 20000);
+    end while (cfg_ack !== 1'b1 && !$isunknown(cfg_ack) && !cfg_abandoned && waited < 20000);
     cfg_ack_cycle = core_cycle;
     read_data     = cfg_rdata;
     cfg_req       = 0;
     if (cfg_abandoned) return;
-    if (cfg_ack !== 1'b1) fail($sformatf("no cfg_ack for the %s of %04h", write ? "write" : "read", address));
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("cfg_ack %b for the %s of %04h", cfg_ack, write ? "write" : "read", address));
+      return;
+    end
     waited = 0;
     while (cfg_ack !== 1'b0 && waited < 100) begin
       @(negedge clk_cfg);
@@ -596,32 +601,32 @@ module erratum_cases_tb;
   // core reset falls at once and is held for core_edges rising edges of
   // them, so a short one ends well before the others.
   task automatic bring_up(int core_edges);
-    ports_live        = 0;
-    stream_on         = 0;
+    ports_live             = 0;
+    stream_on              = 0;
     event_queue.delete();
-    img_in_valid      = 0;
-    img_in_data       = '0;
-    img_out_ready     = 0;
-    cfg_req           = 0;
-    cfg_we            = 0;
-    cfg_addr          = 0;
-    cfg_wdata         = 0;
+    img_in_valid           = 0;
+    img_in_data            = '0;
+    img_out_ready          = 0;
+    cfg_req                = 0;
+    cfg_we                 = 0;
+    cfg_addr               = 0;
+    cfg_wdata              = 0;
     cfg_hold_through_reset = 0;
-    ijtag_sel         = 0;
-    ijtag_ce          = 0;
-    ijtag_se          = 0;
-    ijtag_ue          = 0;
-    ijtag_si          = 0;
-    rst_cfg_n         = 0;
-    ijtag_reset_n     = 0;
-    fwd_hold          = 0;
-    bist_sib_open     = 0;
-    bist_done_seen    = 0;
-    bist_fail_seen    = 0;
-    stale_results     = 0;
-    spurious_results  = 0;
-    integrals_checked = 1;
-    model             = new();
+    ijtag_sel              = 0;
+    ijtag_ce               = 0;
+    ijtag_se               = 0;
+    ijtag_ue               = 0;
+    ijtag_si               = 0;
+    rst_cfg_n              = 0;
+    ijtag_reset_n          = 0;
+    fwd_hold               = 0;
+    bist_sib_open          = 0;
+    bist_done_seen         = 0;
+    bist_fail_seen         = 0;
+    stale_results          = 0;
+    spurious_results       = 0;
+    integrals_checked      = !ids_only;
+    model                  = new();
     expected.delete();
     stale.delete();
     core_reset_pin(core_edges, 0.1);
@@ -1115,6 +1120,10 @@ module erratum_cases_tb;
     descriptor_t batch [$];
     logic [31:0] status;
     wait_cycles(600);
+
+    // A result valid left by the reset has failed the case already, and
+    // every drain-ruled write below would wait for it
+    if (spurious_results > 0) return;
     read_register(ADDR_STATUS, status);
     check(status === 32'h1, $sformatf("STATUS reads %08h at idle after a power-up reset over two edges, 00000001 expected (drained, no event sent)",
                                       status));
@@ -1164,7 +1173,7 @@ module erratum_cases_tb;
       "bist_restart_drain_wait":      budget = 60000;
       "short_core_reset":             budget = 400000;
       "short_core_reset_three_edges": budget = 400000;
-      "short_power_up_reset":         budget = 60000;
+      "short_power_up_reset":         budget = 20000;
       default:                        budget = 1000;
     endcase
     started  = core_cycle;
@@ -1196,33 +1205,34 @@ module erratum_cases_tb;
     string list;
     string name;
     int    seed;
-    core_cycle       = 0;
-    cfg_edge         = 0;
-    cfg_fall_edge    = 1 << 30;
-    cfg_rise_edge    = 1 << 30;
-    total_failures   = 0;
-    deadline         = 0;
-    ports_live       = 0;
-    stream_on        = 0;
-    fwd_hold         = 0;
-    reset_tracked    = 0;
-    reset_edge       = 0;
-    mode_requested   = 0;
+    core_cycle         = 0;
+    cfg_edge           = 0;
+    cfg_fall_edge      = 1 << 30;
+    cfg_rise_edge      = 1 << 30;
+    total_failures     = 0;
+    deadline           = 0;
+    ports_live         = 0;
+    stream_on          = 0;
+    fwd_hold           = 0;
+    reset_tracked      = 0;
+    reset_edge         = 0;
+    mode_requested     = 0;
     events_since_reset = 0;
-    scan_en          = 0;
-    test_mode        = 0;
-    scan_in          = '0;
-    rst_core_n       = 0;
-    rst_cfg_n        = 0;
-    ijtag_reset_n    = 0;
-    seed             = 1;
-    sweep_step_ps    = 250;
-    sweep_end_ps     = 48000;
-    repeats          = 40;
+    scan_en            = 0;
+    test_mode          = 0;
+    scan_in            = '0;
+    rst_core_n         = 0;
+    rst_cfg_n          = 0;
+    ijtag_reset_n      = 0;
+    seed               = 1;
+    sweep_step_ps      = 250;
+    sweep_end_ps       = 48000;
+    repeats            = 40;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sweep_step_ps=%d", sweep_step_ps));
     void'($value$plusargs("sweep_end_ps=%d", sweep_end_ps));
     void'($value$plusargs("repeats=%d", repeats));
+    ids_only           = $test$plusargs("ids_only");
 
     if (!$value$plusargs("case=%s", list)) list = "all";
     if (list == "all")
