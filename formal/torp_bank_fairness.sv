@@ -15,6 +15,7 @@ module torp_bank_fairness
   input  logic         tiles_busy,
 
   // Crossbar
+  input  logic [TILES-1:0] tile_valid,
   input  logic         request_valid,
   input  logic [7:0]   request_row,
   input  logic [79:0]  request_data,
@@ -52,6 +53,7 @@ module torp_bank_fairness
   // ====================================================================
 
   logic [2:0]   request_select;
+  logic [2:0]   rotate_select;
   logic         grant;
   logic [63:0]  image_read_data;
   logic [127:0] unload_low_data;
@@ -60,16 +62,24 @@ module torp_bank_fairness
   logic         bist_acc_fail;
   logic         overflow;
   logic         idle;
+  logic         merge_bit;
+  logic         writeback_bit;
 
-  // Scan shift is a test mode of its own, in which no grant is used
+  // Scan shift is a test mode of its own, in which no grant is used. The
+  // spine clock runs throughout the grant window, so it is clk_core here,
+  // and the tiles' valid bits, which only set the SRAM clock's access
+  // flag, are left free.
   torp_bank u_bank (
     .clk_core          (clk_core),
+    .spine_clk         (clk_core),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
     .forward_mode      (forward_mode),
     .back_mode         (back_mode),
     .tiles_busy        (tiles_busy),
+    .tile_valid        (tile_valid),
     .request_select    (request_select),
+    .rotate_select     (rotate_select),
     .request_valid     (request_valid),
     .request_row       (request_row),
     .request_data      (request_data),
@@ -96,7 +106,9 @@ module torp_bank_fairness
     .bist_acc_fail     (bist_acc_fail),
     .overflow_clear    (overflow_clear),
     .overflow          (overflow),
-    .idle              (idle)
+    .idle              (idle),
+    .merge_bit         (merge_bit),
+    .writeback_bit     (writeback_bit)
   );
 
   // ====================================================================
