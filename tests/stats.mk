@@ -146,6 +146,8 @@ stats-cases-bad stats-cases-bad-runs:
 # simulations side by side, each on two threads.
 STATS_NET_TILE_V    ?= $(SIMCHECK_TILE_V)
 STATS_NET_CLUSTER_V ?= $(SIMCHECK_CLUSTER_V)
+
+PROJECT_CHECKS += stats-cases-netlist
 STATS_NET_DIR       := $(STATS_BUILD)/netlist
 STATS_NET_GROUPS    := all_banks_last_retire,merge_one_tile,merge_distinct_words,clear_drained,first_access_core_reset,bist_not_counted,unmapped_addresses \
                        sustained_identity,clear_traffic,reset_core_traffic,reset_cfg_traffic,reset_test_traffic
