@@ -58,7 +58,9 @@ core and configuration domains (valid bits, states, counters, flags) has
 a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 Data registers that are qualified by a valid bit (descriptors, port
 data, entry sums, table entries) have no reset, so no output that they
-drive is used before a valid bit sets. The 1687 network is not scanned
+drive is used before a valid bit sets. The BIST fail flags are read only
+with done, so they have no reset either and clear when a run starts.
+The 1687 network is not scanned
 and uses asynchronously reset flops. Its reset is asserted at once and
 released through a two-flop synchronizer on ``tck``, so the network
 leaves reset at the second rising ``tck`` edge after ``ijtag_reset_n``
