@@ -653,6 +653,48 @@ that chip integration takes. The faults found are listed below.
      - directed case: both counters read as 0 in the first access after
        a core reset, on RTL and the ECO netlist; the four-state reset
        check on the ECO netlist
+   * - R59
+     - A read of a core register met by a core reset was acknowledged
+       with 0. The core side's reset cleared the acknowledge and the read
+       word at one edge, while the register port side still saw the
+       acknowledge through its synchronizer and copied the cleared word,
+       or a mix of old bits and zeros.
+     - serious
+     - The read word has no reset and loads only while no acknowledge
+       stands. An acknowledge raised before a core reset stays up until
+       the request falls, the port side takes it only while the core is
+       seen out of reset, and the request's address and data hold
+       through a configuration reset. ``STATS_CLEAR`` uses the same
+       crossing.
+     - directed cases: a ``TILE_ENABLE`` read swept across a core reset
+       in 250 ps steps, a write and a ``STATS_CLEAR`` across a core
+       reset, accesses across a configuration reset; on RTL and the
+       final netlists; sign-off crossings
+   * - R60
+     - A poll after a second BIST start captured done 1 of the earlier
+       run, with flags that were cleared or still the earlier run's,
+       and ``BIST_STATUS`` read the earlier result while the new run
+       waited for its drain.
+     - moderate
+     - Done falls while a start is pending, the 1687 capture holds done
+       and the flags at 0 from the start update until the synchronized
+       done has fallen, and ``BIST_STATUS`` reads the flags only with
+       done.
+     - directed cases: a poll at once after a restart, and a restart
+       that waits for a drain held by a result, on RTL and the final
+       netlists
+   * - R61
+     - A core reset low over two edges, the documented minimum, let a
+       result out after it. The tiles take the reset two registers
+       after the top's leaves, so the top's result registers left reset
+       while a tile still offered a result from before it.
+     - serious
+     - The core reset's root is held two cycles longer at release, so
+       every top register that takes a tile output is in reset until the
+       tiles' flops have taken it, at power-up too.
+     - directed cases: 40 resets over two edges and over three edges in
+       forward traffic, and a two-edge power-up reset from unknown
+       state, on RTL and the final netlists
 
 4 Coverage as run
 =================

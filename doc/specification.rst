@@ -1404,9 +1404,12 @@ Release 1.4 adds two statistics counters of the coalescing buffers and
 a clearing register to the register block, so that host software can
 see how often contributions merge and how many read, add and write
 cycles reach the accumulator SRAMs, and can clear the statistics
-without a core reset. The change is made as a functional ECO on release
-1.3's routed top. The tile, both outlines, the bumps, the ports, the
-memories and every cycle at the ports are release 1.3's.
+without a core reset. The top is laid out again with the change, and
+the tile, both outlines, the bumps, the ports and the memories are
+release 1.3's. Release 1.4 also holds the core reset's root two cycles
+longer (integration section 5), keeps a read's word through a core
+reset (interface section 10) and clears BIST done at a start (section
+8.3). Every other cycle at the ports is release 1.3's.
 
 10.1 Registers
 --------------
@@ -1518,15 +1521,12 @@ checked exactly on the sustained back-projection run.
 10.5 Release 1.4 targets
 ------------------------
 
-The targets below are measured on the ECO layout by the project's
+The targets below are measured on release 1.4's layout by the project's
 scripts and by sign-off.
 
 =============================================  ==================================
 figure                                         target
 =============================================  ==================================
-cells added, gross, without fill               at most 1,500
-area added, gross, without fill                at most 150 um2
-start cells moved                              none
 cluster setup slack, both modes (sign-off)     at least +40 ps
 cluster hold slack, both modes (sign-off)      at least +5 ps
 flat setup slack                               at least +20 ps
@@ -1536,8 +1536,8 @@ top's standard cells at idle (TT)              at most 4.7 mW
 top's standard cells at peak (TT)              within 0.5 mW of release 1.3's
 clock gate enables                             at least 40 ps
 bench throughput and resume figures            release 1.3's exactly
-mutants caught / coverage (patched RTL)       26 of 30, 14 of 20 / 90%
+mutants caught / coverage (RTL)                26 of 30, 14 of 20 / 90%
 =============================================  ==================================
 
-Every locked limit and every own check of release 1.3 holds on the ECO
-layout as well.
+Every locked limit and every own check of release 1.3 holds on release
+1.4's layout as well.
