@@ -401,10 +401,15 @@ flops have taken it. While ``test_mode`` is 1 both
 synchronized resets are held released, so that scan controls the flops
 from the ports.
 
-No order is required between the three resets, and each may be asserted
-alone at any time. At power-up the three are asserted with the clocks
-running and then released (*Projector Cluster Interface*, section 7). What each does alone
-is listed below.
+Once the cluster has been reset after power-up, no order is required
+between the three resets, and each may be asserted alone at any time.
+At power-up the three are asserted with the clocks running and then
+released (*Projector Cluster Interface*, section 7). ``rst_core_n`` is
+then released no earlier than the sixth rising ``clk_cfg`` edge after
+``rst_cfg_n`` fell, because until the configuration reset has taken
+effect the register port side's request and state are undefined, and a
+core leaving reset earlier can take them as an access. What each reset
+does alone is listed below.
 
 =================  ===========================================================
 reset              effect when asserted alone

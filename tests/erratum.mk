@@ -12,7 +12,7 @@ ERRATUM_SEEDS       ?= 1 2 3 4
 
 # The power-up case runs in four states from X, since a two-state start
 # of zeros or random values seldom holds a result valid bit at the reset
-ERRATUM_X_CASES     := short_power_up_reset
+ERRATUM_X_CASES     := short_power_up_reset short_power_up_reset_late
 ERRATUM_X_SEEDS     ?= 1 2
 
 .PHONY: erratum-cases erratum-cases-unmended erratum-cases-netlist
@@ -125,22 +125,24 @@ erratum-cases-unmended: $(ERRATUM_OLD_BENCH)
 # The netlist runs from X, so results are matched by event ID alone (the
 # bench's note on ids_only), and integrals on netlists are the sign-off
 # bench's. The sweeps step by 500 ps and the short resets repeat four
-# times. The cases run in two simulations side by side, each on two
-# threads: the register and BIST cases, which leave the tiles mostly
-# idle, and the two traffic cases, each of which takes about as long as
-# all the others together.
+# times. The cases run in simulations side by side, each on two threads:
+# the register and BIST cases, which leave the tiles mostly idle, the two
+# traffic cases, each of which takes about as long as all the others
+# together, and the late power-up case.
 #
-# The power-up case is left out of the groups. On a synthesized netlist
-# of a top that passes it on RTL in four states, cfg_ack stayed unknown
-# after a power-up reset over two edges, and the cause is not yet traced.
-# It runs alone, as the first case of its simulation, with
-# ERRATUM_NET_GROUPS=short_power_up_reset.
+# The power-up case whose core reset ends before the configuration reset
+# has taken effect stays out of the groups. In four states the netlist's
+# register block then takes the unknown request of the configuration side
+# into its state and keeps it unknown, so cfg_ack reads X. The late
+# power-up case, with the configuration reset in effect first, runs as a
+# third simulation. The first one runs alone with
+# ERRATUM_NET_GROUPS=short_power_up_reset, and fails.
 ERRATUM_NET_TILE_V    ?= $(SIMCHECK_TILE_V)
 ERRATUM_NET_CLUSTER_V ?= $(SIMCHECK_CLUSTER_V)
 ERRATUM_NET_DIR       := $(ERRATUM_BUILD)/netlist
 ERRATUM_NET_ARGS      := +sweep_step_ps=500 +repeats=4 +seed=1 +ids_only
 ERRATUM_NET_GROUPS    ?= read_across_core_reset,cfg_reset_across_access,write_across_core_reset,clear_across_core_reset,bist_restart_poll,bist_restart_drain_wait \
-                         short_core_reset,short_core_reset_three_edges
+                         short_core_reset,short_core_reset_three_edges short_power_up_reset_late
 erratum_net_scopes     = erratum_cases_tb.dut $(foreach t,$(SIMCHECK_TILES),erratum_cases_tb.dut.u_tile$(t))
 erratum_net_files      = $(SIMCHECK_CELLS) $(SIMCHECK_SRAMS) $(ERRATUM_NET_DIR)/torp_tile.v $(ERRATUM_NET_DIR)/torp_cluster.v \
                          rtl/torp_pkg.sv model/torp_model.sv $(ERRATUM_BENCH_SV)

@@ -600,7 +600,7 @@ module erratum_cases_tb;
   // Configuration and test resets are held for 40 clk_core cycles. The
   // core reset falls at once and is held for core_edges rising edges of
   // them, so a short one ends well before the others.
-  task automatic bring_up(int core_edges);
+  task automatic bring_up(int core_edges, real core_delay_ns = 0.0);
     ports_live             = 0;
     stream_on              = 0;
     event_queue.delete();
@@ -629,6 +629,10 @@ module erratum_cases_tb;
     model                  = new();
     expected.delete();
     stale.delete();
+    if (core_delay_ns > 0.0) begin
+      rst_core_n = 1;
+      #(core_delay_ns);
+    end
     core_reset_pin(core_edges, 0.1);
     repeat (40 - core_edges) @(posedge clk_core);
     #0.1;
@@ -1174,11 +1178,15 @@ module erratum_cases_tb;
       "short_core_reset":             budget = 400000;
       "short_core_reset_three_edges": budget = 400000;
       "short_power_up_reset":         budget = 20000;
+      "short_power_up_reset_late":    budget = 20000;
       default:                        budget = 1000;
     endcase
     started  = core_cycle;
     deadline = core_cycle + budget;
-    bring_up(name == "short_power_up_reset" ? 2 : 40);
+    // The late power-up case holds the core pin high from power-up until
+    // the configuration reset has taken effect (fifth clk_cfg edge)
+    bring_up(name inside {"short_power_up_reset", "short_power_up_reset_late"} ? 2 : 40,
+             name == "short_power_up_reset_late" ? 40.0 : 0.0);
     case (name)
       "read_across_core_reset":       case_read_across_core_reset();
       "write_across_core_reset":      case_write_across_core_reset();
@@ -1189,6 +1197,7 @@ module erratum_cases_tb;
       "short_core_reset":             case_short_core_reset(2);
       "short_core_reset_three_edges": case_short_core_reset(3);
       "short_power_up_reset":         case_short_power_up_reset();
+      "short_power_up_reset_late":    case_short_power_up_reset();
       default:                        fail($sformatf("unknown case %s", name));
     endcase
     stop_events();
