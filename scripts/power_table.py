@@ -29,6 +29,7 @@ UNITS = [
     ("image port", [r"u_spine\.u_image_port\."]),
     ("result arbiter", [r"u_fwd_arbiter\."]),
     ("register block", [r"u_(cfg_regs|core_regs|table_port|counters|drain)\."]),
+    ("statistics sum stage", [r"u_spine\.(merge|writeback)_sum\["]),
     ("BIST", [r"u_spine\.u_bist\."]),
     ("1687 network", [r"u_ijtag\."]),
     ("tile root gates", [r"u_gate\d+\."]),
@@ -53,6 +54,7 @@ TREE_GATES = [
     ("bank units' gated clocks", r"u_spine\.g_bank\[\d+\]\."),
     ("tile ports' gated clocks", r"u_spine\.g_tile\[\d+\]\."),
     ("image port's gated clocks", r"u_spine\.u_image_port\."),
+    ("statistics counters' gated clocks", r"u_counters\."),
 ]
 TREE_NETS = [label for label, _ in TREE_PORTS + TREE_GATES]
 
