@@ -810,19 +810,28 @@ R52     check-idle (11 resumes at 2 cycles) and the bench's resume figure
 R53     make hold-paths before (runs/r60) and after (runs/r61 section 4);
         hold buffers 4,838 to 2,319 (make cell-growth, R62)
 R54     directed case all_banks_last_retire (make stats-cases, RTL, three
-        seeds); the in-flight assertion on every locked bench run of
-        make eco-bench; eco-asserts-bad (a sum stage seven edges late
-        stops the workload run); the case on the ECO netlist not yet run
+        seeds, and stats-cases-netlist on R71's final netlists); the
+        in-flight assertion on every sign-off bench run (R71)
 R55     directed cases sustained_identity, clear_drained, clear_traffic
-        and first_access_core_reset (make stats-cases, RTL); not yet run
-        on the ECO netlist
-R56     sign-off's frozen check of signoff/torp_cluster_eco.toml on the
-        ECO layout: 1,176 cells added, 162 removed, 0 resized, 0 moved
-        (runs/r66, R67)
-R57     the ECO netlist step's report (746 cells and 95.11 um2 added,
-        162 and 19.62 um2 removed) and the frozen check's cells_added
-        goal (1,176 against 1,500) (runs/r66, R67)
-R58     directed case first_access_core_reset on RTL; stats-cases-bad's
-        copy whose load gate stays shut in reset fails it; the four-state
-        reset check on the ECO netlist not yet run
+        and first_access_core_reset (make stats-cases, RTL); on R71's
+        final netlists all but sustained_identity pass, whose unload
+        reads six words unknown in four states (runs/r69 section 4)
+R56     not applicable: release 1.4 is laid out by a full run (runs/r69)
+R57     not applicable: release 1.4 is laid out by a full run; the top's
+        cells are 45,024 synthesized and 60,674 placed (R71)
+R58     directed case first_access_core_reset on RTL and on R71's final
+        netlists; stats-cases-bad's copy whose load gate stays shut in
+        reset fails it; the four-state reset check on R71's netlist
+R59     directed cases read_across_core_reset, write_across_core_reset,
+        clear_across_core_reset and cfg_reset_across_access (make
+        erratum-cases, RTL, four seeds; erratum-cases-netlist on R71's
+        final netlists); the fault cases fail on the RTL of 06544a2
+        (erratum-cases-unmended); sign-off crossings (R71)
+R60     directed cases bist_restart_poll and bist_restart_drain_wait on
+        RTL and R71's final netlists; both fail on the RTL of 06544a2
+R61     directed cases short_core_reset, short_core_reset_three_edges,
+        short_power_up_reset (RTL) and short_power_up_reset_late (RTL and
+        netlists); the two-edge and power-up cases fail on the RTL of
+        06544a2; the early power-up case fails on the netlists in four
+        states (runs/r69 section 5)
 ======  ===============================================================

@@ -162,4 +162,8 @@ R66           ``r66_eco_layout.rst``: the statistics ECO on release 1.3's
               routed top, its cells, faults found and new path timing
 R67, R68      ``r67_eco_signoff.rst``: the ECO layouts at sign-off and in
               flat timing, the new cells' names, the counters' clock
+R69 to R74    ``r69_release14.rst``: release 1.4 by a full run of the top,
+              the statistics alone (R69), the reset tree's random start
+              (R70), ``make signoff`` at 376b63d (R71), both release runs
+              and the own checks changed after R71
 ============  ==================================================================
