@@ -76,8 +76,18 @@ The verdicts are quoted below from the runs' logs.
 
   R71  SIGNOFF PASS torp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
   R71  SIGNOFF PASS torp_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  R72  PASS  lock         3 of 3 items passed, 0 s
+  R72  PASS  record       24 of 24 items passed, 0 s
   R72  SIGNOFF PASS torp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-  R73  (see below)
+  R73  PASS  lock         3 of 3 items passed, 0 s
+  R73  PASS  record       25 of 25 items passed, 0 s
+  R73  SIGNOFF PASS torp_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+R72 and R73 ran side by side on R71's build, on a clean checkout of
+441eef4, which is R71's commit with changes to the erratum cases, the
+power breakdown script and integration section 5 only, signoff/pending
+emptied and R71's runs/signoff.csv while R71's own checks went on, with four and eight
+cores.
 
 The figures of both levels in runs/signoff.csv are R71's. The targets
 of specification 10.5 are compared with release 1.3 (R63) below.
@@ -105,14 +115,16 @@ because the core reset is released two cycles later, which shifts the
 bench's traffic against the free-running slot rotation: the same RTL
 with the reset stretch set to 0 gives 29.89, 22.34 and 358.0 exactly.
 Every figure stays above the throughput goals of the specification.
-The power figures are those of ``make power-breakdown`` on R70's
-layout (equal to R71's), read with the breakdown script of commit
-f7b7fd9.
+The power figures are those of check-power-targets in R74.
 
 4 Own checks
 ------------
 
-R71's own checks passed except the two below. Their result lines, and
+R71's own checks passed except the two below, the views read back at
+both corners and modes among them. The grid report that ``make
+signoff`` writes again at its end stopped, because R74's activity runs
+rewrote the activity folder of the same build at that time, and R74
+wrote it again. Their result lines, and
 those of R70 on the same layouts, are listed first.
 
 ::
@@ -140,8 +152,27 @@ statistics counters, which had no row in its clock tree table:
   POWER BREAKDOWN FAIL: the clock gate u_counters.u_merge_gate.u_cell is in 0 of the tree rows
 
 The script gained a tree row for the counters' gates and a unit row
-for the spine's sum stage (commit f7b7fd9), and R74 runs
-check-power-targets again on R71's layouts.
+for the spine's sum stage (commit f7b7fd9).
+
+R74 ran on a checkout of 441eef4 with R71's build: check-power-targets
+(with the netlist activity runs again), erratum-cases-netlist with the
+late power-up case as a third simulation, and the grid report. Each
+passed:
+
+::
+
+  PASS top's standard cells at idle                2.711 mW  at most 4.7
+  PASS top's standard cells at peak                17.74 mW  at most 21.82
+  PASS SRAMs by Liberty at idle                    2.062 mW  at most 5.0
+  PASS SRAMs by Liberty at peak                   24.044 mW  at most 28.0
+  PASS top's hold buffers, final                    1714     at most 2933
+  PASS top's own placed cell area, final          9045.2 um2 at most 9467.0
+  short_power_up_reset_late: pass
+  erratum-cases-netlist: every case passed
+  grid_doc: doc/grid_report.rst, drop within the limits
+
+The peak target of specification 10.5 is release 1.3's 17.549 mW plus
+0.5 mW, which 17.740 mW meets.
 
 ``stats-cases-netlist``, run for the first time, fails one case of
 thirteen. In sustained_identity six accumulator words of bank 3 unload
