@@ -436,7 +436,9 @@ stored word on a write and drive X on the read data with ``ce_in`` low.
   register, and the weight reaches the lane's product stage at E5 with
   the returned voxel, five stages later, so the read path keeps its five
   registers. In back-projection they form w and c from the walker's
-  slot ahead of the bank pool, and c travels with the request. ``LANES``
+  slot ahead of the bank pool, and c travels with the request. The
+  lane of a masked slot reads 0 for each of K(iu), K(iv) and G(g), so
+  its weight is 0 whatever its slot fields hold. ``LANES``
   is 4, one lane per voxel slot. Three lanes could issue at most 0.75 words a
   cycle (24 slots for the cluster, below the goal of 27), and a fifth
   lane would have no voxel, so both are refused by an assertion.
