@@ -61,6 +61,10 @@ torp_tile.MAX_FANOUT      := 24
 torp_tile.CTS_MAX_SKEW      := 30
 torp_tile.CTS_MAX_SINK_SLEW := 75
 torp_tile.HOLD_MARGIN       := 10
+# The tile's own paths stand as they are in the cluster's flat timing,
+# whose setup target is +20 ps (specification 10.5), so the repair on
+# the routed tile aims at 30 ps of setup slack
+torp_tile.SETUP_MARGIN      := 30
 
 # GDS
 torp_tile.GDS_FILES         := $(foreach t,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(t)_220121a.gds)
