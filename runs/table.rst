@@ -78,6 +78,18 @@ R63    2026-12-24  3a61ef1  tile     final         +23.2     0.0         +11.9  
 R63    2026-12-24  3a61ef1  cluster  detail place  +46.5     0.0         +3.9      n/a       n/a    110035     n/a
 R63    2026-12-24  3a61ef1  cluster  final         +62.7     0.0         +12.2     n/a       0      110368     n/a
 R66    2026-12-24  9fca0a8  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
+R75    2026-12-26  f81bdd9  tile     detail place  +15.6     0.0         -5.3      n/a       n/a    5723       38520
+R75    2026-12-26  f81bdd9  tile     final         +19.3     0.0         +10.2     n/a       0      5848       37943
+R75    2026-12-26  f81bdd9  cluster  detail place  +48.3     0.0         +3.6      n/a       n/a    110171     n/a
+R75    2026-12-26  f81bdd9  cluster  final         +50.3     0.0         +11.3     n/a       0      110507     n/a
+R76    2026-12-26  f81bdd9  tile     final         +45.2     0.0         +10.4     n/a       0      5853       n/a
+R76    2026-12-26  f81bdd9  cluster  final         +32.9     0.0         +11.0     n/a       n/a    n/a        n/a
+R77    2026-12-26  f81bdd9  tile     final         +31.6     0.0         +12.8     n/a       0      5883       38415
+R77    2026-12-26  f81bdd9  cluster  final         +58.0     0.0         +10.7     n/a       0      110401     n/a
+R78    2026-12-26  eabe7a9  tile     detail place  +15.6     0.0         -5.3      n/a       n/a    5723       38520
+R78    2026-12-26  eabe7a9  tile     final         +31.6     0.0         +12.8     n/a       0      5883       38415
+R78    2026-12-26  eabe7a9  cluster  detail place  +42.1     0.0         +3.6      n/a       n/a    110123     n/a
+R78    2026-12-26  eabe7a9  cluster  final         +58.0     0.0         +10.7     n/a       0      110401     n/a
 R67    2026-12-24  a3f150d  cluster  ECO final     +42.3     0.0         +10.2     n/a       0      110482     n/a
 R68    2026-12-24  dc1b545  cluster  ECO final     +25.5     0.0         +10.2     n/a       0      n/a        n/a
 =====  ==========  =======  =======  ============  ========  ==========  ========  ========  =====  =========  =======
@@ -166,4 +178,8 @@ R69 to R74    ``r69_release14.rst``: release 1.4 by a full run of the top,
               the statistics alone (R69), the reset tree's random start
               (R70), ``make signoff`` at 376b63d (R71), both release runs
               and the own checks changed after R71
+R75 to R80    ``r75_lane_zero.rst``: masked tile lanes at 0 (f81bdd9), the
+              tile's setup margin on its routed repair (R76, R77 in a
+              second build from a working copy), ``make signoff`` at
+              eabe7a9 (R78) and both release runs
 ============  ==================================================================
