@@ -815,7 +815,8 @@ R54     directed case all_banks_last_retire (make stats-cases, RTL, three
 R55     directed cases sustained_identity, clear_drained, clear_traffic
         and first_access_core_reset (make stats-cases, RTL); on R71's
         final netlists all but sustained_identity pass, whose unload
-        reads six words unknown in four states (runs/r69 section 4)
+        reads six words unknown in four states (runs/r69 section 4); on
+        R78's, after the masked lane reads 0, all pass (runs/r75)
 R56     not applicable: release 1.4 is laid out by a full run (runs/r69)
 R57     not applicable: release 1.4 is laid out by a full run; the top's
         cells are 45,024 synthesized and 60,674 placed (R71)
